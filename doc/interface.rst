@@ -1,0 +1,318 @@
+Keflavik-TXD interface
+======================
+
+Keflavik-TXD turns quad requests from the texture unit into decoded RGBA
+texels. A quad is a 2x2 texel footprint that touches one, two or four ASTC
+blocks. Decoded blocks are kept in a four-bank cache. Blocks that miss are
+asked for on a miss stream and arrive from the L1 texture cache on the block
+stream. Texels leave on the south edge, one texel pair per clock.
+
+This note gives everything that can be seen at the ports and in the
+registers. The parameter ``LANES`` is 2.
+
+Clocks and resets
+-----------------
+
+=========== ===== ===================================================
+Port        Dir   Function
+=========== ===== ===================================================
+clk         in    core clock, 938 ps
+pclk        in    APB clock, 10 ns, asynchronous to ``clk``
+rst_n       in    core reset, active low, asynchronous assertion
+presetn     in    APB reset, active low, asynchronous assertion
+scan_en     in    scan shift enable, 0 in functional mode
+test_mode   in    scan test mode, 0 in functional mode
+scan_in     in    [15:0] scan chain inputs, chain 15 on ``pclk``
+scan_out    out   [15:0] scan chain outputs
+=========== ===== ===================================================
+
+Both resets are synchronized inside the block by two flip-flops. A reset
+takes effect within two rising edges of its running clock and ends two edges
+after the pin rises. In this note "the core is in reset" means the
+synchronized ``rst_n`` is asserted, and likewise for the APB side. With
+``test_mode`` at 1 the synchronizers are bypassed and the pins act directly.
+
+The scan ports are stitched after placement. In the RTL ``scan_out`` is
+driven low and ``scan_in`` is not read.
+
+Request stream (north)
+----------------------
+
+A request is taken on a rising ``clk`` edge with ``req_valid`` and
+``req_ready`` both high. ``req_ready`` comes from a flip-flop.
+
+=================== ===== ==================================================
+Port                Width Function
+=================== ===== ==================================================
+req_valid           1     request present
+req_ready           1     request accepted when high with ``req_valid``
+req_tag             144   four block tags, slot s in bits [36s+35:36s]
+req_x0              4     in-block column of texels 0 and 2
+req_x1              4     in-block column of texels 1 and 3
+req_x1_next         1     texels 1 and 3 lie in the next block column
+req_y0              4     in-block row of texels 0 and 1
+req_y1              4     in-block row of texels 2 and 3
+req_y1_next         1     texels 2 and 3 lie in the next block row
+req_footprint       4     block footprint code, see below
+req_format          1     0: UNORM8 output, 1: FP16 output
+=================== ===== ==================================================
+
+A block tag is ``{tag[27:0], index[5:0], bank[1:0]}``. The bank is
+``{y[0], x[0]}`` of the block's coordinates and the index comes from the next
+three bits of each, but the block only uses the fields as given: bank selects
+one of four cache banks, index one of 64 entries, and tag is compared.
+
+Slots 0 to 3 are the top-left, top-right, bottom-left and bottom-right blocks
+of the quad. Texel t (0 to 3) lies in column ``t[0] ? x1 : x0`` and row
+``t[1] ? y1 : y0`` and in slot ``{t[1] & y1_next, t[0] & x1_next}``. Slot 0 is
+always touched, slot 1 when ``x1_next``, slot 2 when ``y1_next`` and slot 3
+when both are set. Tags of slots that are not touched are ignored. Slots with
+equal 36-bit tags are the same block. Offsets must lie inside the footprint.
+A request with an offset outside it returns texels whose value is not
+specified, but it completes and does not disturb other requests.
+
+============== ========= ============== =========
+req_footprint  Footprint req_footprint  Footprint
+============== ========= ============== =========
+0              4x4       7              8x8
+1              5x4       8              10x5
+2              5x5       9              10x6
+3              6x5       10             10x8
+4              6x6       11             10x10
+5              8x5       12             12x10
+6              8x6       13             12x12
+============== ========= ============== =========
+
+Codes 14 and 15 are decoded as 12x12. A tag names one block of one texture,
+so every request that names a tag is expected to give the same footprint. A
+block is decoded under the footprint of the request that caused its fill, and
+later requests that hit it get that decode.
+
+Miss stream and block stream (north)
+------------------------------------
+
+=================== ===== ==================================================
+Port                Width Function
+=================== ===== ==================================================
+blk_miss_valid      1     a miss request is present, from a flip-flop
+blk_miss_ready      1     the L1 takes the miss request
+blk_miss_tag        36    tag of the block that is wanted
+blk_valid           1     a block is present
+blk_ready           1     the block is taken, from a flip-flop
+blk_data            128   the ASTC block, bit 0 is bit 0 of the block
+=================== ===== ==================================================
+
+The L1 returns exactly one block for each miss request, in the order of the
+miss requests. At most four miss requests are outstanding (sent and not yet
+answered by a block), and the four-entry block FIFO always has room for
+them, so ``blk_ready`` is low only during a core reset. The block stream
+carries nothing else. The L1 is in the ``clk`` domain and is reset by the
+same ``rst_n``: blocks owed for miss requests sent before a core reset are
+not delivered.
+
+Miss requests are sent in request order, then pass order, then slot order
+within a pass. A slot whose block is already in the cache and valid is never
+asked for.
+
+Texel stream (south)
+--------------------
+
+=================== ===== ==================================================
+Port                Width Function
+=================== ===== ==================================================
+tex_valid           1     a texel pair is present, from a flip-flop
+tex_ready           1     the filter takes the pair
+tex_data            128   lane 0 in [63:0], lane 1 in [127:64]
+tex_last            1     this is the second pair of the quad
+=================== ===== ==================================================
+
+Each quad leaves as two pairs, texels 0 and 1 then texels 2 and 3, in
+request order. Lane 0 carries the even texel. A texel is ``{A, B, G, R}`` with
+16 bits a channel (R in [15:0]) for FP16, and ``{32'h0, A, B, G, R}`` with 8
+bits a channel for UNORM8. Once ``tex_valid`` is high the pair and
+``tex_last`` hold until taken. ``tex_ready`` goes only to a two-entry output
+buffer, so the filter may hold it low for any time.
+
+Texel values
+------------
+
+Decoding follows the ASTC specification (Khronos Data Format Specification,
+ASTC chapter) for 2D blocks with the LDR and HDR profiles, with these
+choices:
+
+* Under the LDR profile, a block that uses an HDR endpoint mode is an error
+  block, and so is an HDR void-extent block.
+* The error colour is opaque magenta: UNORM8 ``{FF, 00, FF, FF}`` and FP16
+  ``{3C00, 0000, 3C00, 3C00}`` for (R, G, B, A), under both profiles.
+* A texel with an HDR channel (an HDR endpoint or an HDR void-extent block)
+  requested as UNORM8 is returned as the error colour.
+* UNORM8 output of an LDR channel follows the decode_unorm8 rule: endpoints
+  expand as ``{e, 8'h80}``, the interpolated value's top 8 bits are returned,
+  and a void-extent colour returns its top 8 bits.
+* FP16 output of an LDR channel expands endpoints as ``{e, e}``; the
+  interpolated value C gives 1.0 when C is 65535 and otherwise C/65536
+  rounded towards zero to FP16.
+* HDR channels interpolate the 12-bit endpoint values shifted left by 4 and
+  convert from the logarithmic form to FP16 as the ASTC specification says.
+  An HDR void-extent colour is returned as stored.
+* sRGB is not supported.
+
+Decoded block record
+--------------------
+
+The cache holds each decoded block as a record in the five macros of its
+bank. The record is the contract between the unpack engine, the texel lanes
+and the reference model.
+
+========= ======== ==================================================
+Macro     Bits     Contents
+========= ======== ==================================================
+tag       28       tag field of the block tag
+ep0, ep1  512      endpoints, ep0 holds bits [255:0]
+wt0, wt1  512      weights in [447:0], configuration word in [511:448]
+========= ======== ==================================================
+
+Endpoint channel c (R, G, B, A) of endpoint e of partition p lies at bit
+``((p*2 + e)*4 + c)*16``. An LDR channel holds its 8-bit value as
+``{e, e}``. An HDR channel holds its 12-bit value as ``{e, 4'h0}``. A
+void-extent block holds its colour in both endpoints of partition 0, as
+UNORM16 (LDR) or FP16 (HDR). Unused endpoints are zero.
+
+Weight i, in the ASTC weight order (plane index fastest), holds the
+unquantized value 0 to 64 in bits [7i+6:7i]. Unused weights are zero.
+
+==================== ====================================================
+Configuration bits   Field
+==================== ====================================================
+[31:0]               hash value of the partition seed (rnum), 0 with one
+                     partition
+[33:32]              partition seed bits 1 and 0
+[35:34]              partition count less one
+[39:36]              weight grid width
+[43:40]              weight grid height
+[44]                 dual plane
+[46:45]              channel of the second plane (CCS)
+[50:47]              HDR colour flag of partitions 3 to 0
+[54:51]              HDR alpha flag of partitions 3 to 0
+[55]                 void extent
+[56]                 error block
+[63:57]              zero
+==================== ====================================================
+
+An error block has every other field zero. A void-extent block has a grid of
+zero by zero and no weights.
+
+Cache behaviour
+---------------
+
+Each bank has 64 direct-mapped entries with a valid bit each. A lookup of a
+slot hits when its entry is valid and holds its tag. The cache is blocking
+and requests are served in order.
+
+Passes. The touched slots of a request are reduced to distinct blocks (a
+slot with the tag of a lower slot is served with that slot). Each block is
+given a pass number equal to the number of lower distinct blocks of the
+request in the same bank. Passes are served in order. A pass reads its
+blocks, asks for those that miss, writes each arriving block into its entry
+after decoding, and reads again, and it then hands its texels to the lanes.
+Blocks of one pass lie in different banks, so a pass never evicts its own
+blocks. A block filled in one pass can be evicted by a later pass of the same
+request; that pass does not need it again.
+
+Counting. Each distinct block of each pass counts once, as a hit when its
+first read in that pass finds it, and as a miss otherwise.
+
+Replay. After the fills of a pass the pass is read again. It always hits,
+since nothing else can write the cache meanwhile.
+
+Invalidate and profile change. Both are events from the APB side. The first
+request accepted after an event reaches the core is marked. Before it is
+looked up, every valid bit is cleared and the new profile, if any, is
+applied. Requests accepted earlier complete under the old state. A profile
+change always clears the cache, even if the profile value is unchanged.
+Events that arrive with no request following are held and combined, and a
+later profile value replaces an earlier one.
+
+Profile after a core reset. The core starts with no profile, and holds
+``req_ready`` low until the APB side has sent one. The APB side sends the
+profile each time either side leaves reset, so a core reset alone keeps the
+programmed profile, and an APB reset alone returns the profile to LDR.
+
+Hit latency. With ``tex_ready`` high and no earlier request in progress, a
+request accepted at edge E0 whose blocks all hit in one pass gives its first
+pair at E8 and its last at E9 (9 clocks). Hit quads, straddling ones
+included, follow each other every two clocks, which is two texels a clock.
+
+APB register file (east)
+------------------------
+
+APB3 on ``pclk``, 32-bit data, 12-bit address of which [1:0] are ignored.
+
+=================== ===== ==================================================
+Port                Width Function
+=================== ===== ==================================================
+apb_psel            1     select
+apb_penable         1     access phase
+apb_pwrite          1     write
+apb_paddr           12    byte address
+apb_pwdata          32    write data
+apb_prdata          32    read data, zero except on a completing read
+apb_pready          1     transfer completes
+apb_pslverr         1     error, valid with ``apb_pready``
+=================== ===== ==================================================
+
+======= ============ ==== ===============================================
+Address Name         Kind Function
+======= ============ ==== ===============================================
+0x000   CTRL         RW   [0] PROFILE: 0 LDR, 1 HDR. Reset 0
+0x004   INVALIDATE   WO   writing [0] = 1 clears the cache; reads 0
+0x008   STATUS       RO   [0] core in reset, [1] profile transfer pending
+0x010   REQUESTS     RO   requests accepted
+0x014   HITS         RO   block lookups that hit
+0x018   MISSES       RO   block lookups that missed
+0x01C   TEXELS       RO   texels delivered (two a pair)
+======= ============ ==== ===============================================
+
+CTRL, STATUS and reads of INVALIDATE complete with no wait state. A CTRL
+write stores the profile at once and starts a profile transfer to the core
+as soon as the previous one has finished; STATUS[1] is high until the core
+has taken the last value written.
+
+A write of INVALIDATE with bit 0 set waits until the core has taken the
+event, so once it completes, every request accepted later sees an empty
+cache. With bit 0 clear it completes at once and does nothing.
+
+Counters are 32-bit, wrap, and live in the core domain, where a core reset
+clears them. A counter read waits while a snapshot of all four counters is
+taken across to ``pclk``, then returns the asked one.
+
+A write to a read-only address, and any access to an address not listed,
+completes at once with ``apb_pslverr`` high and no effect.
+
+While the core is in reset, counter reads and INVALIDATE writes complete at
+once with ``apb_pslverr`` high and zero data, and one that is waiting
+completes so. CTRL writes are stored and sent when the core leaves reset.
+
+While the APB side is in reset, ``apb_pready`` is low and no access
+completes. An APB reset returns CTRL to 0 and abandons a waiting access.
+
+Resets alone
+------------
+
+================ ==========================================================
+Reset            Effect
+================ ==========================================================
+rst_n            Empties the request queue, block FIFO, passes and output
+                 buffer; clears the valid bits and counters; drops owed
+                 miss requests. ``req_ready``, ``blk_ready``,
+                 ``blk_miss_valid`` and ``tex_valid`` are low in reset.
+                 After it ``req_ready`` stays low until the profile
+                 arrives from the APB side. CTRL is unchanged.
+presetn          Returns CTRL to 0 (LDR) and abandons a waiting access.
+                 After it the profile is sent again, which clears the
+                 cache before the next request accepted. Requests and
+                 texels keep flowing throughout.
+================ ==========================================================
+
+A duplicate profile transfer or invalidate around a reset is harmless,
+because it carries the current value and the cache is empty or refills.
