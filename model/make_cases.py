@@ -1,0 +1,635 @@
+#!/usr/bin/env python3
+
+import collections
+import os
+import random
+import sys
+
+if __package__ in (None, ''):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model import astc, blockgen
+from model.cache import (Cache, OP_DRAIN, OP_INVALIDATE, OP_PAUSE, OP_PROFILE_HDR,
+                         OP_PROFILE_LDR, OP_REQUEST)
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                         'tests', 'cases')
+
+
+
+# BLOCK KINDS
+def make_block(rng, footprint, kind):
+    if kind == 'ldr':
+        return blockgen.random_block(rng, footprint, False)
+    if kind == 'hdr':
+        modes = rng.choice([m for m in astc.HDR_MODES])
+        partitions = rng.randint(1, 2 if modes in (11, 14, 15) else 3)
+        for _ in range(50):
+            try:
+                return blockgen.random_block(rng, footprint, True, modes=[modes] * partitions)
+            except ValueError:
+                partitions = 1
+        return blockgen.random_block(rng, footprint, True, modes=[2])
+    if kind == 'mixed':
+        return blockgen.random_block(rng, footprint, True)
+    if kind == 'void_ldr':
+        return blockgen.encode_void([rng.getrandbits(16) for _ in range(4)], False)
+    if kind == 'void_hdr':
+        return blockgen.encode_void([rng.getrandbits(15) & 0x7BFF for _ in range(4)], True)
+    if kind == 'error':
+        return blockgen.error_block(rng, footprint,
+                                    rng.choice(blockgen.error_kinds_for(footprint)))
+    raise ValueError(kind)
+
+
+def pick_kind(rng, mix):
+    total = sum(weight for _, weight in mix)
+    draw = rng.uniform(0, total)
+    for kind, weight in mix:
+        draw -= weight
+        if draw <= 0:
+            return kind
+    return mix[-1][0]
+
+
+LDR_ONLY = [('ldr', 1.0)]
+EVERY_KIND = [('ldr', 0.45), ('mixed', 0.15), ('hdr', 0.15), ('void_ldr', 0.08),
+              ('void_hdr', 0.07), ('error', 0.10)]
+
+
+def expect(condition, text):
+    if not condition:
+        raise AssertionError(text)
+
+
+# CASE BUILDER
+class Case:
+    def __init__(self, name, seed, text):
+        self.name = name
+        self.seed = seed
+        self.text = text
+        self.rng = random.Random(seed)
+        self.memory = {}
+        self.footprints = {}
+        self.cache = Cache(self.memory)
+        self.ops = []
+        self.kinds = collections.Counter()
+        self.formats = collections.Counter()
+        self.footprint_use = collections.Counter()
+        self.notes = []
+
+    def note(self, text):
+        self.notes.append('Operation {}: {}.'.format(len(self.ops), text))
+
+    def add_block(self, tag, block, footprint, kind):
+        if tag in self.memory:
+            if self.memory[tag] != block or self.footprints[tag] != footprint:
+                raise ValueError('tag {:09x} given two blocks'.format(tag))
+            return
+        self.memory[tag] = block
+        self.footprints[tag] = footprint
+        self.kinds[kind] += 1
+
+    def request(self, fmt, footprint, x0, x1, x1_next, y0, y1, y1_next, tags):
+        for slot in [0] + ([1] if x1_next else []) + ([2] if y1_next else []) + \
+                ([3] if x1_next and y1_next else []):
+            if self.footprints[tags[slot]] != footprint & 15:
+                raise ValueError('footprint differs for tag {:09x}'.format(tags[slot]))
+        fields = [OP_REQUEST, fmt, footprint, x0, x1, x1_next, y0, y1, y1_next]
+        self.ops.append((fields, list(tags)))
+        self.formats[fmt] += 1
+        self.footprint_use[footprint] += 1
+        return self.cache.request(fmt, footprint & 15, x0, x1, x1_next, y0, y1, y1_next, tags)
+
+    def invalidate(self):
+        self.ops.append(([OP_INVALIDATE] + [0] * 8, [0] * 4))
+        self.cache.invalidate()
+
+    def profile(self, hdr):
+        self.ops.append(([OP_PROFILE_HDR if hdr else OP_PROFILE_LDR] + [0] * 8, [0] * 4))
+        self.cache.set_profile(1 if hdr else 0)
+
+    def drain(self):
+        self.ops.append(([OP_DRAIN] + [0] * 8, [0] * 4))
+
+    def pause(self, cycles):
+        self.ops.append(([OP_PAUSE] + [0] * 8, [cycles & 0xFFFF, 0, 0, 0]))
+
+    def junk_tag(self):
+        return self.rng.getrandbits(36)
+
+    # OUTPUT
+    def write(self):
+        if not self.ops or self.ops[-1][0][0] != OP_DRAIN:
+            self.drain()
+        directory = os.path.join(CASES_DIR, self.name)
+        os.makedirs(directory, exist_ok=True)
+        with open(os.path.join(directory, 'requests.hex'), 'w') as out:
+            for fields, tags in self.ops:
+                word = 0
+                for value in fields:
+                    word = (word << 4) | (value & 0xF)
+                for slot in (3, 2, 1, 0):
+                    word = (word << 36) | (tags[slot] & ((1 << 36) - 1))
+                out.write('{:045x}\n'.format(word))
+        with open(os.path.join(directory, 'memory.hex'), 'w') as out:
+            for tag in sorted(self.memory):
+                out.write('{:09x}{:032x}\n'.format(tag, self.memory[tag]))
+        with open(os.path.join(directory, 'misses.hex'), 'w') as out:
+            for tag in self.cache.miss_log:
+                out.write('{:09x}\n'.format(tag))
+        with open(os.path.join(directory, 'texels.hex'), 'w') as out:
+            for last, data in self.cache.pair_log:
+                out.write('{:01x}{:032x}\n'.format(last, data))
+        with open(os.path.join(directory, 'counters.hex'), 'w') as out:
+            for value in self.cache.counters():
+                out.write('{:08x}\n'.format(value))
+        with open(os.path.join(directory, 'info.txt'), 'w') as out:
+            out.write(self.info())
+
+    def info(self):
+        ops = collections.Counter(fields[0] for fields, _ in self.ops)
+        passes = collections.Counter(self.cache.pass_counts)
+        counters = self.cache.counters()
+        lines = [
+            'Case {}, seed {}.'.format(self.name, self.seed),
+            '',
+            self.text.strip(),
+            '',
+            'Operations: {} ({} requests, {} invalidates, {} LDR profile, {} HDR profile, '
+            '{} drains, {} pauses).'.format(len(self.ops), ops[OP_REQUEST], ops[OP_INVALIDATE],
+                                           ops[OP_PROFILE_LDR], ops[OP_PROFILE_HDR],
+                                           ops[OP_DRAIN], ops[OP_PAUSE]),
+            'Block lookups: {} hits, {} misses; {} texel pairs.'.format(
+                counters[1], counters[2], len(self.cache.pair_log)),
+            'Requests by pass count: {}.'.format(
+                ', '.join('{} with {}'.format(passes[n], n) for n in sorted(passes))),
+            'Requests by format: {} UNORM8, {} FP16.'.format(self.formats[0], self.formats[1]),
+            'Requests by footprint code: {}.'.format(
+                ', '.join('{}: {}'.format(code, self.footprint_use[code])
+                          for code in sorted(self.footprint_use))),
+            'Blocks in memory by kind: {}.'.format(
+                ', '.join('{} {}'.format(self.kinds[k], k) for k in sorted(self.kinds))),
+        ]
+        if self.notes:
+            lines += ['', 'Operations are counted from 0 in requests.hex.'] + self.notes
+        lines.append('')
+        return '\n'.join(lines)
+
+
+# TEXTURES
+class Texture:
+    """A texture of width x height blocks, tags laid out by block coordinates."""
+
+    def __init__(self, case, ident, footprint, width, height, mix=None, width_texels=None,
+                 height_texels=None, origin=(0, 0)):
+        self.case = case
+        self.ident = ident
+        self.footprint = footprint
+        self.block_width, self.block_height = astc.footprint_size(footprint)
+        self.width = width
+        self.height = height
+        self.width_texels = width_texels or width * self.block_width
+        self.height_texels = height_texels or height * self.block_height
+        self.mix = mix or LDR_ONLY
+        self.origin = origin
+        self.fixed = {}
+
+    def tag(self, bx, by):
+        bx += self.origin[0]
+        by += self.origin[1]
+        bank = ((by & 1) << 1) | (bx & 1)
+        index = (((by >> 1) & 7) << 3) | ((bx >> 1) & 7)
+        field = (self.ident << 12) | ((by >> 4) << 6) | (bx >> 4)
+        return (field << 8) | (index << 2) | bank
+
+    def block(self, bx, by):
+        tag = self.tag(bx, by)
+        if tag not in self.case.memory:
+            if (bx, by) in self.fixed:
+                block, kind = self.fixed[(bx, by)]
+            else:
+                kind = pick_kind(self.case.rng, self.mix)
+                block = make_block(self.case.rng, self.footprint, kind)
+            self.case.add_block(tag, block, self.footprint, kind)
+        return tag
+
+    def quad(self, u, v, fmt):
+        u %= self.width_texels
+        v %= self.height_texels
+        u1 = (u + 1) % self.width_texels
+        v1 = (v + 1) % self.height_texels
+        bx0, x0 = divmod(u, self.block_width)
+        bx1, x1 = divmod(u1, self.block_width)
+        by0, y0 = divmod(v, self.block_height)
+        by1, y1 = divmod(v1, self.block_height)
+        x1_next = int(bx1 != bx0 or u1 < u)
+        y1_next = int(by1 != by0 or v1 < v)
+        tags = [self.case.junk_tag() for _ in range(4)]
+        tags[0] = self.block(bx0, by0)
+        if x1_next:
+            tags[1] = self.block(bx1, by0)
+        if y1_next:
+            tags[2] = self.block(bx0, by1)
+        if x1_next and y1_next:
+            tags[3] = self.block(bx1, by1)
+        code = self.footprint
+        return self.case.request(fmt, code, x0, x1, x1_next, y0, y1, y1_next, tags)
+
+    def corner(self, bx, by):
+        """Texel coordinates of a quad that straddles four blocks at (bx, by)."""
+        return (bx + 1) * self.block_width - 1, (by + 1) * self.block_height - 1
+
+
+# CASES
+def case_workload():
+    case = Case('workload', 101, """
+Warm-up misses over two textures (4x4 blocks and 8x8 blocks, 64 blocks each, in
+disjoint cache entries) with one-, two- and four-block quads, then a drain. One
+isolated one-block hit followed by a drain, for the hit latency. Then 240 hit
+quads, one-, two- and four-block, every one a single pass, to be sent back to
+back with tex_ready high for the throughput window, and a drain. Then 80 quads
+over a third texture (6x6 blocks) with misses, for back-pressure, a drain and
+an idle pause of 2000 cycles.
+""")
+    rng = case.rng
+    small = Texture(case, 1, 0, 8, 8)
+    large = Texture(case, 2, 7, 8, 8, origin=(8, 0))
+    fresh = Texture(case, 3, 4, 8, 8, origin=(0, 8), mix=[('ldr', 0.7), ('void_ldr', 0.1),
+                                                          ('mixed', 0.2)])
+
+    # warm-up
+    for by in range(0, 8, 2):
+        for bx in range(0, 8, 2):
+            u, v = small.corner(bx, by)
+            small.quad(u, v, rng.getrandbits(1))
+    for by in range(8):
+        for bx in range(0, 8, 2):
+            u = (bx + 1) * large.block_width - 1
+            v = by * large.block_height + rng.randrange(large.block_height - 1)
+            large.quad(u, v, rng.getrandbits(1))
+    case.drain()
+
+    # isolated hit
+    misses = case.cache.misses
+    case.note('the isolated hit request')
+    small.quad(1, 1, 0)
+    case.drain()
+    expect(case.cache.misses == misses, 'the isolated request must hit')
+
+    # throughput window
+    first = len(case.cache.pass_counts)
+    case.note('first of the 240 hit quads of the throughput window')
+    for index in range(240):
+        texture = small if index % 3 else large
+        kind = index % 4
+        bx = rng.randrange(7)
+        by = rng.randrange(7)
+        if kind == 0:
+            u, v = texture.corner(bx, by)
+        elif kind == 1:
+            u = (bx + 1) * texture.block_width - 1
+            v = by * texture.block_height + rng.randrange(texture.block_height - 1)
+        elif kind == 2:
+            u = bx * texture.block_width + rng.randrange(texture.block_width - 1)
+            v = (by + 1) * texture.block_height - 1
+        else:
+            u = bx * texture.block_width + rng.randrange(texture.block_width - 1)
+            v = by * texture.block_height + rng.randrange(texture.block_height - 1)
+        texture.quad(u, v, rng.getrandbits(1))
+    case.drain()
+    expect(case.cache.misses == misses, 'the throughput window must only hit')
+    expect(set(case.cache.pass_counts[first:]) == {1}, 'the throughput window takes one pass')
+
+    # misses with back-pressure
+    case.note('first of the 80 quads with misses')
+    for _ in range(80):
+        u = rng.randrange(fresh.width_texels - 1)
+        v = rng.randrange(fresh.height_texels - 1)
+        fresh.quad(u, v, rng.getrandbits(1))
+    case.drain()
+    case.note('the idle pause of 2000 cycles')
+    case.pause(2000)
+    case.drain()
+    return case
+
+
+def case_random(name, seed, extra_code):
+    case = Case(name, seed, """
+Random mix of about 300 operations: requests over fifteen small textures (one
+per footprint code, code {} included, which decodes as 12x12), with wrap seams,
+hits and misses, both formats, invalidates, profile changes, drains and pauses.
+Blocks are LDR and HDR normal blocks, LDR and HDR void-extent blocks and error
+blocks. Untouched slots carry random tags.
+""".format(extra_code))
+    rng = case.rng
+    textures = []
+    for code in list(range(14)) + [extra_code]:
+        size = astc.footprint_size(code)
+        width = rng.randint(1, 3)
+        height = rng.randint(1, 2)
+        wrap_width = None
+        if rng.random() < 0.3:
+            wrap_width = width * size[0] - rng.randrange(size[0])
+        textures.append(Texture(case, 16 + code, code, width, height, mix=EVERY_KIND,
+                                width_texels=wrap_width,
+                                origin=(rng.randrange(16), rng.randrange(16))))
+    hot = rng.sample(textures, 4)
+    for _ in range(300):
+        draw = rng.random()
+        if draw < 0.025:
+            case.invalidate()
+        elif draw < 0.055:
+            case.profile(rng.random() < 0.6)
+        elif draw < 0.075:
+            case.drain()
+        elif draw < 0.095:
+            case.pause(rng.randint(1, 40))
+        else:
+            texture = rng.choice(hot) if rng.random() < 0.75 else rng.choice(textures)
+            u = rng.randrange(texture.width_texels)
+            v = rng.randrange(texture.height_texels)
+            texture.quad(u, v, rng.getrandbits(1))
+    case.drain()
+    return case
+
+
+def case_seams():
+    case = Case('seams', 303, """
+Wrap seams and small mip levels, each requested as a miss and then again as a
+hit. A quad at the seam of a 17-block-wide repeating texture (4x4 blocks), whose
+two slots lie in one bank at one index with different tags, and the same quad
+straddling rows. The corner of a 25x25-block texture, whose four slots all lie
+in bank 0 with distinct tags. The wrap seam of a 1024-texel-wide texture in 6x6
+blocks, where the last block column holds four texels. A 2x2 mip level inside
+one 4x4 block, with x1_next = y1_next = 0, and the same level at its wrap,
+where the next slot carries the same tag as slot 0.
+""")
+    repeat = Texture(case, 40, 0, 17, 2, width_texels=17 * 4)
+    corner = Texture(case, 41, 2, 25, 25)
+    wide = Texture(case, 42, 4, 171, 2, width_texels=1024)
+    mip = Texture(case, 43, 0, 1, 1, width_texels=2, height_texels=2)
+    single = Texture(case, 44, 6, 1, 1)
+    quads = [
+        (repeat, 17 * 4 - 1, 1),
+        (repeat, 17 * 4 - 1, 3),
+        (corner, 25 * 5 - 1, 25 * 5 - 1),
+        (wide, 1023, 2),
+        (wide, 1023, 5),
+        (mip, 0, 0),
+        (mip, 1, 1),
+        (single, 7, 2),
+    ]
+    passes = [2, 2, 4, 2, 2, 1, 1, 1]
+    for (texture, u, v), count in zip(quads, passes):
+        for fmt in (0, 1):
+            texture.quad(u, v, fmt)
+            texture.quad(u, v, fmt)
+            case.drain()
+            expect(case.cache.pass_counts[-1] == count, 'seam pass count')
+        case.invalidate()
+    for texture, u, v in quads:
+        texture.quad(u, v, 1)
+    for texture, u, v in quads:
+        texture.quad(u, v, 0)
+    case.drain()
+    return case
+
+
+def dr9_blocks(rng):
+    """Blocks with the widest configuration words the format allows."""
+    blocks = []
+    blocks.append(('four-partition dual-plane (an error block)',
+                   blockgen.error_block(rng, 13, 'dual_four')))
+    fields = blockgen.random_fields(rng, 13, True, partitions=3, dual=1, modes=[7, 7, 7])
+    fields['seed'] = (fields['seed'] & ~3) | 3
+    fields['ccs'] = 3
+    blocks.append(('three-partition dual-plane HDR, CCS 3, seed bits 11',
+                   blockgen.encode_fields(fields)))
+    fields = blockgen.random_fields(rng, 13, True, partitions=4, dual=0, modes=[7, 7, 7, 7])
+    fields['seed'] = (fields['seed'] & ~3) | 3
+    blocks.append(('four-partition HDR, every HDR flag set', blockgen.encode_fields(fields)))
+    best = None
+    for _ in range(400):
+        fields = blockgen.random_fields(rng, 13, True, partitions=2, dual=1, modes=[15, 15])
+        if best is None or fields['width'] * fields['height'] > best['width'] * best['height']:
+            best = fields
+    best['ccs'] = 3
+    blocks.append(('two-partition dual-plane HDR alpha, largest grid found',
+                   blockgen.encode_fields(best)))
+    for _ in range(4000):
+        fields = blockgen.random_fields(rng, 13, True, partitions=1)
+        if fields['width'] == 12 and fields['height'] >= 5:
+            blocks.append(('grid 12 wide', blockgen.encode_fields(fields)))
+            break
+    else:
+        raise ValueError('no grid 12 wide found')
+    return blocks
+
+
+def case_special():
+    case = Case('special', 404, """
+Configuration words and special blocks, each block alone in a 1x1-block texture
+and requested in both formats. The widest configuration words, each requested
+at six quads per format (a four-partition dual-plane block, which the format
+makes an error block, a three-partition dual-plane HDR block with CCS 3 and
+seed bits 11, a four-partition block with every HDR flag set, a dual-plane
+HDR-alpha block and a block with a weight grid 12 wide),
+error blocks of every kind (reserved block modes, grids bigger than the
+footprint, weight bits outside 24 to 96, more than 64 weights, dual plane with
+four partitions, more than 18 colour values, too few colour bits, bad
+void-extent coordinates), LDR and HDR void-extent blocks, and HDR blocks. All
+are requested under the LDR profile, then again after a change to HDR.
+""")
+    rng = case.rng
+    entries = []
+    for text, block in dr9_blocks(rng):
+        entries.append((13, block))
+    wide_words = len(entries)
+    for footprint in (0, 4, 9, 12):
+        for kind in blockgen.error_kinds_for(footprint):
+            entries.append((footprint, blockgen.error_block(rng, footprint, kind)))
+    for footprint in (0, 7):
+        entries.append((footprint, make_block(rng, footprint, 'void_ldr')))
+        entries.append((footprint, make_block(rng, footprint, 'void_hdr')))
+    entries.append((2, blockgen.encode_void([0xFFFF, 0x0000, 0x8000, 0x7FFF], False)))
+    entries.append((2, blockgen.encode_void([0x3C00, 0x7BFF, 0x0001, 0x0400], True)))
+    for mode in astc.HDR_MODES:
+        footprint = rng.randrange(14)
+        entries.append((footprint, blockgen.random_block(rng, footprint, True, modes=[mode])))
+    entries.append((5, blockgen.random_block(rng, 5, True, modes=[8, 11])))
+
+    textures = []
+    for number, (footprint, block) in enumerate(entries):
+        texture = Texture(case, 64 + number, footprint, 1, 1, origin=(number % 16, number // 16))
+        texture.fixed[(0, 0)] = (block, 'special')
+        textures.append(texture)
+    for hdr in (False, True):
+        if hdr:
+            case.profile(True)
+        for number, texture in enumerate(textures):
+            for fmt in (0, 1):
+                for _ in range(6 if number < wide_words else 1):
+                    u = rng.randrange(texture.block_width - 1)
+                    v = rng.randrange(texture.block_height - 1)
+                    texture.quad(u, v, fmt)
+        case.drain()
+    case.profile(False)
+    for texture in textures[:4]:
+        texture.quad(0, 0, 1)
+    case.drain()
+    return case
+
+
+def case_dr7():
+    case = Case('dr7', 505, """
+Events while a miss is pending. Request A misses on block X, an invalidate
+follows while the testbench holds back the L1 answer, and a request to X must
+miss again. Request B misses on an HDR block Y under the LDR profile (decoded as
+the error colour), a change to the HDR profile follows while the answer is held
+back, and a request to Y must miss again and decode normally. The same is then
+done with a profile change to the value already in force.
+""")
+    rng = case.rng
+    plain = Texture(case, 80, 4, 2, 2)
+    hdr = Texture(case, 81, 0, 2, 2, mix=[('hdr', 1.0)], origin=(4, 0))
+    def missed_again(quad):
+        misses = case.cache.misses
+        quad()
+        expect(case.cache.misses > misses, 'a request after an event must miss')
+
+    plain.quad(2, 2, 0)
+    case.invalidate()
+    missed_again(lambda: plain.quad(2, 2, 0))
+    hdr.quad(1, 1, 1)
+    case.profile(True)
+    missed_again(lambda: hdr.quad(1, 1, 1))
+    hdr.quad(1, 1, 0)
+    plain.quad(5, 5, 1)
+    case.profile(True)
+    missed_again(lambda: plain.quad(5, 5, 1))
+    plain.quad(9, 9, 0)
+    case.profile(False)
+    missed_again(lambda: plain.quad(9, 9, 0))
+    hdr.quad(5, 5, 1)
+    case.drain()
+    for index in range(6):
+        plain.quad(rng.randrange(12), rng.randrange(12), index & 1)
+    case.invalidate()
+    hdr.quad(6, 6, 1)
+    case.drain()
+    return case
+
+
+def case_reset_a():
+    case = Case('reset_a', 606, """
+Traffic that a reset interrupts: 120 LDR requests with misses, hits and seams
+under the LDR profile, ending with a drain. The testbench checks what completed
+before the reset as a prefix of the expected files.
+""")
+    rng = case.rng
+    textures = [Texture(case, 96, 0, 6, 4, width_texels=22),
+                Texture(case, 97, 7, 4, 4, origin=(8, 8))]
+    for _ in range(120):
+        texture = rng.choice(textures)
+        texture.quad(rng.randrange(texture.width_texels), rng.randrange(texture.height_texels),
+                     rng.getrandbits(1))
+    case.drain()
+    return case
+
+
+def case_reset_b():
+    case = Case('reset_b', 707, """
+Traffic after a reset, from an empty cache. The first 30 requests use LDR
+blocks only, which decode the same under either profile, so they hold whether
+the reset left the LDR or the HDR profile. A change to HDR then follows, with
+HDR and mixed blocks, an invalidate, and a change back to LDR. The counters in
+counters.hex are this case's own. After an APB reset alone the core keeps its
+counters, so they then read these values plus those of the traffic before the
+reset.
+""")
+    rng = case.rng
+    plain = Texture(case, 112, 2, 5, 4)
+    mixed = Texture(case, 113, 1, 4, 4, mix=EVERY_KIND, origin=(6, 6))
+    for _ in range(30):
+        plain.quad(rng.randrange(plain.width_texels), rng.randrange(plain.height_texels),
+                   rng.getrandbits(1))
+    case.profile(True)
+    for index in range(60):
+        if index == 30:
+            case.invalidate()
+        texture = mixed if index % 3 else plain
+        texture.quad(rng.randrange(texture.width_texels), rng.randrange(texture.height_texels),
+                     rng.getrandbits(1))
+    case.profile(False)
+    for _ in range(20):
+        mixed.quad(rng.randrange(mixed.width_texels), rng.randrange(mixed.height_texels),
+                   rng.getrandbits(1))
+    case.drain()
+    return case
+
+
+def check_written(name):
+    """Read a written case back and recompute its texels without the cache model.
+
+    Every event clears the cache, so a block that a request reads was always
+    decoded under the profile in force at that request.
+    """
+    directory = os.path.join(CASES_DIR, name)
+
+    def words(file_name, digits):
+        with open(os.path.join(directory, file_name)) as data:
+            lines = data.read().split()
+        for line in lines:
+            expect(len(line) == digits, '{}: line of {} digits'.format(file_name, len(line)))
+        return [int(line, 16) for line in lines]
+
+    memory = {word >> 128: word & ((1 << 128) - 1) for word in words('memory.hex', 41)}
+    pairs = words('texels.hex', 33)
+    misses = words('misses.hex', 9)
+    counters = words('counters.hex', 8)
+    profile = 0
+    position = 0
+    requests = 0
+    for word in words('requests.hex', 45):
+        op = word >> 176
+        fields = [(word >> (144 + 4 * i)) & 0xF for i in range(8, -1, -1)]
+        if op in (OP_PROFILE_LDR, OP_PROFILE_HDR):
+            profile = op - OP_PROFILE_LDR
+        if op != OP_REQUEST:
+            continue
+        requests += 1
+        _, fmt, footprint, x0, x1, x1_next, y0, y1, y1_next = fields
+        tags = [(word >> (36 * slot)) & ((1 << 36) - 1) for slot in range(4)]
+        values = []
+        for texel in range(4):
+            slot = (((texel >> 1) & y1_next) << 1) | (texel & 1 & x1_next)
+            values.append(astc.decode_texel(memory[tags[slot]], footprint, profile,
+                                            x1 if texel & 1 else x0,
+                                            y1 if texel & 2 else y0, fmt))
+        expect(pairs[position] == values[0] | (values[1] << 64), '{}: pair {}'.format(
+            name, position))
+        expect(pairs[position + 1] == (1 << 128) | values[2] | (values[3] << 64),
+               '{}: pair {}'.format(name, position + 1))
+        position += 2
+    expect(position == len(pairs), '{}: pair count'.format(name))
+    expect(counters[0] == requests and counters[2] == len(misses)
+           and counters[3] == 4 * requests, '{}: counters'.format(name))
+    expect(all(tag in memory for tag in misses), '{}: miss without a block'.format(name))
+
+
+def main():
+    builders = [case_workload, lambda: case_random('random1', 201, 14),
+                lambda: case_random('random2', 202, 15), case_seams, case_special, case_dr7,
+                case_reset_a, case_reset_b]
+    for build in builders:
+        case = build()
+        case.write()
+        check_written(case.name)
+        counters = case.cache.counters()
+        print('{:8s} {:4d} operations {:4d} requests {:4d} misses {:4d} pairs'.format(
+            case.name, len(case.ops), counters[0], counters[2], len(case.cache.pair_log)))
+
+
+if __name__ == '__main__':
+    main()
