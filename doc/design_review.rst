@@ -1,0 +1,136 @@
+Keflavik-TXD design review
+==========================
+
+The plan was reviewed against the block specification before design work.
+Each finding below was shown with a concrete failing case, and the plan was
+changed for it. Findings DR-12 to DR-17 came from reading the interface, the
+microarchitecture and the plan against each other and from the Murphi models.
+
+Testbench runs are named by their ``+test=`` value. Flow runs and checks are
+named by what they measure. A row is closed only when its covering run has
+passed and is recorded in runs/.
+
+===== ======== ===================================== ===================================== ===========================
+ID    Severity Failing case                          Fix, or reason for none               Covering test or run
+===== ======== ===================================== ===================================== ===========================
+DR-1  high     The L1 sent the block of every        The decoder asks the L1 only for      ``test=workload``: its hit
+               touched slot, hits included, at one   blocks that miss, on the miss stream  stretch has two- and
+               block a clock. Hit quads straddling   ``blk_miss_*``. Hits never touch the  four-block quads and must
+               four blocks then ran at one quad per  block stream.                         print 2.0 texels a clock.
+               four clocks (one texel a clock), and
+               a row along a 4x4 block edge at 1.6.
+DR-2  high     Two slots in one bank with the same   A block that shares a bank with a     ``test=seams`` (both seam
+               index and different tags (the seam    lower distinct block of the quad      cases and the four-slot
+               of a 17-block-wide repeating          goes in a later pass, up to four      corner), and the message
+               texture) shared one pass. The second  passes. Each pass looks up, fills     model at 2 banks x 2 tags
+               fill evicted the first, the replay    and reads only its own blocks, and    and at 1 bank x 4 tags.
+               missed again, and the block was       the output stage assembles the quad.
+               already consumed, so the quad hung
+               or took the next request's block. A
+               25x25-block texture's corner put
+               all four slots in bank 0.
+DR-3  high     One in-block offset and the           The request carries the in-block      ``test=seams``: the
+               footprint cannot describe a wrap      column and row of both texel columns  1024-wide 6x6 seam and a
+               seam when the texture width is not    and rows and the next-slot bits.      2x2 mip level inside one
+               a multiple of the footprint (1024     Slots with equal tags are one block.  4x4 block.
+               texels in 6x6 blocks), nor a mip
+               level smaller than a block. The
+               decoder read a padding texel.
+DR-4  high     Root clock gates opened only on       Every root gate's enable includes     Four-state reset check,
+               pending work and no scan flop has a   the domain's synchronized reset.      and ``test=core_reset``
+               reset pin, so gated registers saw                                           (core reset in
+               no edge in reset. Valid bits and                                            mid-traffic).
+               ``tex_valid`` left reset unknown in
+               four-state simulation.
+DR-5  high     Toggle crossings for profile and      Four-phase handshakes in which only   ``test=core_reset`` and
+               invalidate disagreed after a reset    a rising request is an event. The     ``test=apb_reset``, each
+               of one domain, depending on whether   APB side sends the profile again      reset alone after one and
+               an odd or even number of writes had   when either side leaves reset.        after two profile writes.
+               been made, and an APB reset could
+               invent an invalidate.
+DR-6  medium   A counter read during a core reset    The core's reset state is             ``test=core_reset`` and
+               waited for an acknowledge that never  synchronized into ``pclk``. Counter   ``test=apb``: accesses
+               came, so ``apb_pready`` could stay    reads and invalidates then complete   during and in the first
+               low for the whole reset.              at once with ``apb_pslverr`` and      cycle after a core reset.
+                                                     zero data.
+DR-7  medium   An invalidate cleared the valid bits  The intake marks the first request    ``test=dr7``: invalidate
+               at a quad boundary, but an older      accepted after the event, and lookup  and profile change during
+               request's fill then refilled an       clears the cache and applies the      a pending miss. Message
+               entry that a later request hit. A     profile just before it. Every         model.
+               block decoded to the error colour     profile change clears the cache.
+               under LDR kept hitting after a
+               switch to HDR.
+DR-8  medium   ``LANES`` = 1 puts the last texel at  The plan states that 1 misses both    First synthesis at
+               E11 and gives one texel a clock.      targets and that 3 needs cross-quad   ``LANES`` 1, 2 and 3, with
+               ``LANES`` = 3 with quad-at-a-time     issue. The value is chosen among      the cell counts and the
+               issue still gives two a clock for     those meeting both targets, nearest   decision recorded.
+               12,000 more cells. The nearest-       50,000 placed cells, after trial
+               50,000 rule could pick either.        synthesis.
+DR-9  medium   The 64-bit configuration word was to  The word holds rnum, two seed bits,   ``test=special``: a
+               hold derived hash seeds (56 bits)     the partition count, grid width and   four-partition dual-plane
+               and scale factors (22 bits) besides   height, dual plane and CCS, HDR,      block with every flag set,
+               the flags, 72 to 86 bits.             void-extent and error flags (57       against the model.
+                                                     bits). Lanes square the seeds and
+                                                     look up scale factors by footprint.
+DR-10 medium   The 4,368 macro inputs each need      The estimate carries a hold line.     Hold at FF after the clock
+               58 ps of hold at FF against 32 ps of  Hold is taken from clock skew first   tree, with the delay-cell
+               flop clock-to-output, two to five     (macro clocks early), then from       count.
+               delay cells each, 8,700 to 21,800     delay cells on the shared fill trunk
+               cells, and the estimate had 2,000     ahead of the four-bank split.
+               for all buffers.
+DR-11 medium   North and south pins anywhere in the  North and south pins lie in the       Floorplan check, pin-side
+               western 94% of the base edge (up to   western 88% of the base edge, which   rule at both outlines.
+               293 um) kept their place in the       lies inside the narrow edge's 94%.
+               narrow outline, whose 94% ends at
+               276 um.
+DR-12 low      The plan listed a lane mask among     None needed, as a design decision.    ``test=workload`` and
+               the ``tex_*`` sidebands, but the      With one or two lanes every issue     ``test=seams`` check both
+               interface has only ``tex_last``.      group is full once its last pass has  lanes of every pair. At
+               With ``LANES`` = 3 the second group   arrived, and three lanes are a        ``LANES`` = 3 the
+               of a quad would carry one texel and   redesign (DR-8) that would add the    interface would change,
+               a mask would be needed.               mask with it.                         see DR-8.
+DR-13 high     The rule that the output stage        A half-assembled group never holds a  ``test=seams``, and the
+               raises ``advance`` only when its      buffer entry that ``advance`` counts. pipeline model (merge
+               buffer can take every group the       Either the quad is assembled in its   form), whose free-entry
+               held pipeline could deliver, read as  own store and only whole groups enter variant deadlocks on the
+               a free-entry count, deadlocks a       the buffer, or a group that           two-pass quad.
+               two-pass quad whose slots 0 and 1     completes an open entry needs no
+               share a bank with different tags      free one.
+               if half groups take buffer entries.
+               Pass 0 takes both entries,
+               ``advance`` stays low, and pass 1
+               can never deliver.
+DR-14 high     The next request's address flops      The hit of the previous pass gates    ``test=dr7`` (invalidate
+               load at E3 of the previous pass. If   the load, and the clear and profile   with the marked request
+               the marked request's clear were       are applied only at a load that is    queued behind a miss), and
+               applied at that load while the        not squashed.                         the pipeline model.
+               previous pass missed, the older
+               request's fills would land after the
+               clear and the marked request would
+               hit them (DR-7 again).
+DR-15 medium   The interface has the L1 drop the     None in the block, which cannot tell  ``test=core_reset`` with
+               blocks it owes on a core reset. An    a stale block from an answer. The     misses outstanding at the
+               L1 that delivers one after the        integration notes make it a rule      reset, and the message
+               reset (its own reset late, or not     for the parent. The testbench's L1    model, where an L1 that
+               shared) answers the first new miss    must follow it.                       keeps its queue fails.
+               with the wrong block, which is then
+               cached under the new tag.
+DR-16 low      The plan put banks 0 and 1 in the     Each bank is one column pair with     Floorplan check (macro
+               north row and also made each bank a   endpoint macros north and weight      orientation, keep-outs and
+               column pair with a facing pair in     macros south. Each facing pair has    pin sides) at both
+               each row, and said each bank's 1,040  1,040 signal pins besides clocks,     outlines.
+               data pins lie within 12 um of the     and only its 512 read pins lie
+               band. Only the read pins do. Write    within 12.3 um of the band.
+               data lies 19.5 to 31.8 um and
+               address and control 39 to 46.6 um
+               up the channel.
+DR-17 low      After a core reset the block drops    None in the block. The integration    ``test=core_reset``, in
+               the quads it had accepted, but the    notes require the texture unit to     which the testbench must
+               interface does not say what the       share ``rst_n`` or drop its           drop its expected quads
+               texture unit does with the texels it  outstanding quads.                    with the block's reset.
+               still expects.
+===== ======== ===================================== ===================================== ===========================
+
+Results of the model runs are given in Murphi models of the cache rules. The
+covering testbench runs and flow checks above have not been run yet. Each row
+stays open until its run is recorded in runs/.

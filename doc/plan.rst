@@ -1,0 +1,366 @@
+Keflavik-TXD implementation plan
+================================
+
+Keflavik-TXD decodes ASTC LDR and HDR texture blocks for one texture unit of
+the GPU. It takes quad requests, asks the L1 texture cache only for the blocks
+that miss, keeps decoded blocks in a four-bank cache of 20 SRAM macros, and
+returns RGBA texels to the filter, two a clock on hits. We implement it in
+ASAP7 at 1.066 GHz (938 ps) as one flat level, ``keflavik_txd``, and then fit
+the frozen RTL into an outline 6% narrower. Port behaviour is fixed in the
+Keflavik-TXD interface and the units and their signals in the Keflavik-TXD
+microarchitecture. This note adds the floorplan, clocking, budgets and the
+figures that verification needs.
+
+Figures marked *estimate* rest on the kit's typical-only SRAM views or on the
+cell estimate below, and are replaced by the figures of the named run once it
+exists.
+
+Units and size
+--------------
+
+=================== ================================================ ===========
+Unit                Contents                                         Cells
+                                                                     (estimate)
+=================== ================================================ ===========
+Intake              request queue, event marks, block FIFO           3,000
+                    (4 x 128 bits), miss output register
+Lookup and fill     passes, macro control, tag compare, 256 valid    3,000
+                    flops, misses, fills, replay, issue
+Block-mode decoder  block mode, weight grid, dual plane and CCS,     3,000
+                    partitions, endpoint modes, void-extent and
+                    error blocks
+Unpack engine       128-bit extractor, trit and quint decode,        14,000
+                    unquantization, LDR and HDR endpoints, one
+                    block per 4 clocks
+Texel lane          partition hash, bank and endpoint select,        12,000
+(per lane)          weight infill, interpolation, output format
+APB register file   profile, invalidate, counters, crossings         2,000
+Scan, clock gates,  buffers and scan paths, without hold repair      5,000
+buffers
+Hold repair         delay cells on the fill trunk and the bank       up to 5,400
+                    address and control nets, see Timing
+=================== ================================================ ===========
+
+With two lanes the units come to 54,000 cells before hold repair. The hold
+line is a ceiling (1,084 nets at up to five delay cells each), because the
+margin is taken from clock skew first.
+
+LANES
+~~~~~
+
+``LANES`` is the sizing parameter. A lane serves one texel a clock, and the
+lanes take the head quad's texels in order. The value is set after the first
+synthesis by this rule: of the values that meet both the throughput and the
+latency target, we take the one whose placed cell count is nearest 50,000.
+
+* ``LANES`` = 1 gives one texel a clock and puts the last texel at E11, so it
+  misses both targets.
+* ``LANES`` = 2 gives two texels a clock and the last texel at E9.
+* ``LANES`` = 3 still gives two texels a clock with one quad read every two
+  clocks, for 12,000 more cells. Taking texels across quad boundaries would
+  need two quads' reads in flight, which is a redesign of the read stage and
+  not a parameter change.
+
+The first synthesis is run at all three values and the counts are recorded
+with the decision in runs/. Until then the RTL is built with 2.
+
+Clocks
+------
+
+=========== ========== ============================ ==========================
+Clock       Period     Uncertainty (setup, hold)    Source
+=========== ========== ============================ ==========================
+``clk``     938 ps     30 ps, 8 ps                  west edge, one sixth of
+                                                    the LPDDR5X-6400 rate
+``pclk``    10 ns      30 ps, 8 ps                  west edge, asynchronous
+                                                    to ``clk``
+=========== ========== ============================ ==========================
+
+In scan shift both clocks run at 10 ns.
+
+Clock gating
+~~~~~~~~~~~~
+
+The idle target puts the gates near the root. Every unit contains one root
+clock gate (``u_clock_gate``), and each bank has one more on the clock pins of
+its five macros. A root gate opens on pending work of its unit or on the
+domain's synchronized reset, so every register is clocked for the whole of a
+reset. The bank gate opens on the bank's ``ce`` flop. The test enable of every
+gate is ``scan_en``. Synthesis may infer further gates below these.
+
+The macros' clock pins are gated because the 64x256 view charges 2.69 pJ to
+each clock cycle (1.345 pJ on each edge), which is 2.9 mW a macro and 46 mW
+for the sixteen at 1.066 GHz (*estimate*).
+
+The gated branches arrive late against the macros' clock pins, which the
+read paths into the lanes would feel. We hang the macro clocks on the register
+tree after the tree is built, so that they arrive early, and time the gated
+branches against them.
+
+Resets and modes
+----------------
+
+* Each reset pin (``rst_n`` on ``clk``, ``presetn`` on ``pclk``) is
+  synchronized by two plain flops. Assertion takes effect within two edges of
+  a running clock, and release two edges after the pin rises. With
+  ``test_mode`` at 1 the synchronizers are bypassed.
+* No scan flop has an asynchronous reset. All registers reset synchronously
+  from the synchronizer's output, which is why the root gates open in reset.
+* In a core reset ``req_ready``, ``blk_ready``, ``blk_miss_valid`` and
+  ``tex_valid`` are low. The effect of each reset alone is given in the
+  interface, section Resets alone.
+* Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+  ``test_mode`` are 1 and both clocks run at 10 ns.
+
+Scan
+~~~~
+
+Full scan with 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``.
+Chains are stitched by location after the first global placement and balanced
+to within one flop per chain in each domain. No chain ends on the first stage
+of a synchronizer. A scan shift simulation runs every chain end to end.
+
+Floorplan
+---------
+
+Macros
+~~~~~~
+
+================= ============== ===== ======================================
+Macro             Size (um)      Count Pins
+================= ============== ===== ======================================
+fakeram7_64x256   33.25 x 46.8   16    all on the left edge, on M4. Read data
+                                       at y 0.05 to 12.3, write data at 19.5
+                                       to 31.8, address at 39.0 to 39.3, we,
+                                       ce and clk at 46.5 to 46.6
+fakeram7_64x28    14.63 x 6.0    4     all on the left edge, on M4. Read data
+                                       at y 0.05 to 1.4, write data at 2.3 to
+                                       3.6, address, we, ce and clk above
+================= ============== ===== ======================================
+
+The macros obstruct M1 to M4 only, so signals cross them on M5 to M7.
+
+The macro area is
+
+.. math::
+
+   A_{macro} = 16 \times 33.25 \times 46.8 + 4 \times 14.63 \times 6.0
+             = 24{,}898 + 351 = 25{,}249\ \mu m^2
+
+Each 64x256 macro has 264 inputs and each 64x28 has 36, so the macros have
+4,368 inputs. Of these, 4,208 are write data and 160 are address and control.
+
+Utilization and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We count starting utilization as standard-cell area over core area less macro
+area:
+
+.. math::
+
+   U = \frac{A_{cells}}{A_{core} - A_{macro}}, \qquad
+   A_{core} = A_{macro} + \frac{A_{cells}}{0.42}
+
+The core is twice as wide as it is tall, so its width is
+:math:`W = \sqrt{2 A_{core}}` and its height :math:`H = W / 2`. The die adds a
+margin of 2.16 um (eight rows) on every side for the pins and the edge of the
+power grid. Width is rounded to the 0.054 um site and height to the 0.27 um
+row.
+
+The narrow revision removes a strip of 6% of the die width from the east
+edge, so its core is :math:`W_n = 0.94 W_{die} - 4.32` wide at the same
+height. Its utilization follows from the same cells:
+
+.. math::
+
+   U_n = \frac{A_{cells}}{H \, W_n - A_{macro}}
+
+The specification's 42% and about 48% agree only if the macros fill about
+52% of the base core, which puts the cells near 9,800 um2 (50,000 cells at
+about 0.196 um2 each). That is our cell-area estimate until synthesis.
+
+=============================== ================= ==========================
+Figure                          Estimate          First synthesis
+=============================== ================= ==========================
+Cell area :math:`A_{cells}`     9,789 um2         (to be entered from the
+                                                  run record)
+Core, base                      311.6 x 155.8 um  (derived)
+Die, base                       315.9 x 160.1 um  (derived)
+Core, narrow                    292.6 x 155.8 um  (derived)
+Die, narrow                     297.0 x 160.1 um  (derived)
+Utilization, base               42.0%             42.0% by construction
+Utilization, narrow             48.1%             (derived)
+=============================== ================= ==========================
+
+Were the outline free to follow the cell area, the narrow figure would move
+little: 8,000 um2 would give 49.0% and 12,000 um2 47.5%. It cannot shrink
+without bound, though. The eight 64x256 macros of a row take 266 um, and we
+keep each of the four pin channels at least 6.5 um wide in the narrow row, so
+the base die must be at least :math:`(266 + 4 \times 6.5 + 4.32)/0.94 =
+315.2` um wide. The estimate clears this by 0.7 um. A cell area under the
+estimate therefore keeps the outline at this floor and lowers both
+utilizations. Below about 9,690 um2 of cells the 42% start cannot be met with
+a 2:1 outline, and the channel width or the aspect ratio must then give.
+
+Placement of the macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Two macro rows, each flush with its core edge, leave a central band of
+  :math:`155.8 - 2 \times 46.8 = 62.2` um for the logic.
+* Each bank is one column pair: its endpoint macros (``ep0``, ``ep1``) face
+  each other in the north row and its weight macros (``wt0``, ``wt1``) in the
+  south row, around a pin channel of about 11 um in the base outline and
+  6.6 um in the narrow one. Banks 0 to 3 lie from west to east.
+* North macros are MY (west of the channel) and R0 (east of it), so both pin
+  edges face the channel and the read pins lie within 12.3 um of the band.
+  South macros are R180 and MX for the same reason.
+* Each bank's tag macro sits in the band at the north mouth of its channel,
+  with the bank's lookup logic and address flops beside it.
+* The intake and the unpack engine lie along the north side of the band, the
+  lanes at the centre of its south side and the APB file at its east end.
+
+Pins
+~~~~
+
+====== ======================================== ===== ====== ===============
+Edge   Ports                                    Pins  Layer  Span
+====== ======================================== ===== ====== ===============
+North  request, miss and block streams          337   M5     western 88% of
+                                                             the base die
+South  texel stream                             131   M5     western 88% of
+                                                             the base die
+East   APB                                      81    M4     band height
+West   clocks, resets, scan                     38    M4     band height
+====== ======================================== ===== ====== ===============
+
+North and south pins must stay in the western 94% of their edge in both
+revisions and keep their positions. The base die is 315.9 um wide, so the
+narrow edge's 94% ends at :math:`0.94 \times 0.94 \times 315.9 = 279.1` um.
+We place these pins within :math:`0.88 \times 315.9 = 278.0` um, which holds
+in both outlines with 1.1 um to spare. The floorplan check applies this rule to
+both outlines. In the narrow revision the APB pins move to the new east edge
+in the same order and at the same heights.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+* Signals route on M2 to M7. M8 and M9 carry power only, and the supply pins
+  are on M9.
+* The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 meshes.
+  Strap pitches are set from the IR analysis.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+Setup is checked at SS, 0.63 V, 100 C with 5% OCV on cells and nets and
+30 ps uncertainty. Hold is checked at SS and FF with 8 ps. The kit's macro
+views are typical-only, so macro timing takes a 10% derate and every figure
+below that uses it is an *estimate*.
+
+* Read path: the 64x256 macro's clock-to-output is 218 ps in the typical
+  view, about 240 ps derated. Of the 908 ps left after uncertainty, about
+  600 ps remain for the tag compare, the 4:1 bank select of 1,024 bits in each
+  lane and the wire from the channel mouth to the lane, after the lane flop's
+  setup and the clock skew.
+* Hold at the macro inputs: the view asks 50 ps of hold, which with the 8 ps
+  uncertainty makes 58 ps at FF, against about 32 ps of flop clock-to-output.
+  We take the difference from clock skew first (macro clocks early, which
+  also helps the read path), then from delay cells on the shared fill trunk
+  (1,052 nets) ahead of the four-bank split, so that a delay cell serves four
+  banks. The 160 address and control inputs come from per-bank flops and take
+  their own delay cells where skew is not enough.
+
+Ports
+~~~~~
+
+========================= ======================= ========== ================
+Ports                     Budget                  Clock      Left inside
+========================= ======================= ========== ================
+``req_*``, ``blk_*``,     input 375 ps            ``clk``    533 ps
+``blk_miss_ready``
+``req_ready``,            output 470 ps           ``clk``    438 ps
+``blk_ready``,
+``blk_miss_*`` outputs
+``tex_*`` outputs         output 420 ps           ``clk``    488 ps
+``tex_ready``             input 420 ps            ``clk``    488 ps
+``apb_*``                 input and output 4 ns   ``pclk``   about 6 ns
+========================= ======================= ========== ================
+
+The outputs with 438 ps or 488 ps left come straight from flops.
+``tex_ready`` feeds only the two-entry output buffer and the ``advance``
+flop. Resets and the crossings are bounded by a maximum delay of one ``clk``
+period.
+
+Hit latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges are counted from the one that accepts the request (E0), with
+``tex_ready`` high and no earlier request in progress.
+
+====== ================================================================
+Edge   Registered
+====== ================================================================
+E1     pass split, macro address and ``ce`` flops
+E2     macros read
+E3     tag compare and hit, lane takes its bank's 1,024 bits
+E4     partition hash, grid position and fractions
+E5     four weights per plane and the partition's endpoints
+E6     bilinear infill
+E7     interpolation
+E8     format conversion into the output buffer, first pair out
+E9     second pair out
+====== ================================================================
+
+The last texel leaves at E9, one clock inside the 10-clock limit. The next
+quad's address flops load at E3 of the one before, so hit quads follow every
+two clocks, which is two texels a clock with two lanes, straddling quads
+included. The testbench's workload run prints both figures.
+
+Power and IR
+~~~~~~~~~~~~
+
+* Idle power, that is standard cells and macros from their Liberty views with
+  no requests after the pipeline has drained, must be at most 15% of the
+  standard cells' power on the sustained hit workload. Both come from the same
+  power analysis, with the workload run's activity.
+* Static IR drop is at most 2.5% per rail, which is 17.5 mV on each of VDD
+  and VSS at the 0.7 V nominal supply. For this check each 64x256 macro
+  counts 1.8 mW and each 64x28 counts 0.4 mW, 30.4 mW in all (*estimate*,
+  because the views are typical-only).
+
+Cache rules
+-----------
+
+The lookup, miss, fill, replay, pass-split and invalidate rules of the
+interface (section Cache behaviour) and of the microarchitecture (section Hit
+pipeline) were checked in two Murphi models before the lookup RTL. What each
+model covers and leaves out is given in Murphi models of the cache rules.
+Writing them forced these decisions, which the RTL follows:
+
+* A hit loads the next pass, or the next request's first pass, into the
+  address flops at its E3 edge. A miss loads nothing (the squash), so the
+  next request stays at the queue head and no speculative read is ever
+  compared.
+* The cache clear and the profile of a marked request are applied at the
+  first address load of its first pass that is not squashed. They are never
+  applied at a load that a miss cancels, because the older request's fills
+  would then land after the clear.
+* Misses leave one a clock from the miss register in slot order, and records
+  are written one a clock in the same order. The replay loads once the last
+  record of the pass is written. Fill writes wait while ``advance`` is low.
+* After a fill write the bank's macro outputs are treated as unknown. Nothing
+  reads them before the replay's own read.
+* A half-assembled group must never hold an output buffer entry that
+  ``advance`` counts as taken. Otherwise a quad whose two passes each fill
+  half of both groups deadlocks: pass 0 takes both entries, ``advance``
+  falls, and pass 1 can never deliver. Two forms avoid this. The output
+  stage can assemble the quad in a store of its own ahead of the buffer and
+  push only whole groups, in order, or every pass can send both groups and
+  ``advance`` can also rise when the group in the lanes' last register
+  completes an entry that is already open. The pipeline model checks the
+  second form. The first form is covered by ``test=seams`` only.
+* The quad's output needs no lane mask, because with one or two lanes every
+  group is full once its last pass has arrived.
