@@ -1,0 +1,47 @@
+Runs
+====
+
+Each run below decided something about the flow or showed a choice to make. Timing is at SS
+(0.63 V, 100 C) with the functional constraints, 5% OCV on cells and nets and
+10% on the macros. Before clock tree synthesis the clocks are ideal, so the
+hold figures only show that no path is short by construction. Nothing has been
+routed yet, so the overflow column gives the global placer's final density
+overflow and DRC is not run.
+
+=== ======================= ========= ======== ========= ======== ===== ==========
+Run Stage                   WNS (ps)  TNS (ps) Hold (ps) Overflow DRC   Cell area
+                                                                        (um2)
+=== ======================= ========= ======== ========= ======== ===== ==========
+1   synthesis               +1 (est.) n/a      n/a       n/a      n/a   7,469
+2   detailed placement      +54.8     0.0      +23.2     0.0988   n/a   9,560.4
+=== ======================= ========= ======== ========= ======== ===== ==========
+
+=== ======================= ====================================================
+Run Check                   Result
+=== ======================= ====================================================
+3   early sign-off          5 checks passed (SIGNOFF PARTIAL)
+4   floorplan check         passed, and failed on damaged copies as it should
+5   equivalence             synthesized and placed netlists both equivalent
+6   crossings               8 of 8 items passed
+7   trial global route      congested: 27% of the die over capacity, band first
+=== ======================= ====================================================
+
+Run 1's slack is synthesis's own layout estimate, and its cell area is the
+Liberty area of the standard cells. All seven runs come from one copy of the
+RTL (25 files), so their figures belong together.
+
+Records:
+
+* ``01_synthesis.rst``: first synthesis of the RTL, cell count and the outline
+  that follows from it.
+* ``02_placement.rst``: floorplan, grid, scan and placement of that netlist.
+* ``03_early_signoff.rst``: constraints and taps judged on the placed layout.
+* ``04_floorplan_check.rst``: the floorplan check on a good and a bad layout,
+  and the flow's own checks on bad inputs.
+* ``05_equivalence.rst``: the synthesized and the placed netlist against the RTL.
+* ``06_crossings.rst``: the crossing entries, judged on the placed layout.
+* ``07_trial_global_route.rst``: a global route of the placed layout, outside
+  the flow, which shows the central band short of horizontal tracks.
+
+``keflavik_txd_place.png`` is the placed layout of run 2, drawn by
+``flow/image.tcl`` from its DEF.
