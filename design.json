@@ -64,7 +64,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +case=random1 +seed=1",
+      "+test=random +case=random2 +seed=2",
+      "+test=seams",
+      "+test=special",
+      "+test=dr7",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb"
     ]
   },
   "spec": "doc/interface.rst",
