@@ -94,7 +94,10 @@ puts [format "Utilization %.1f%% of the core less macros" \
 # Four facing pairs a row, flush with the core's west and east edges, each
 # pair around a pin channel. North macros are R0 (pins west) and MY (pins east)
 # with the read pins at their lower end; south ones MX and R180 read at their
-# upper end. The pairs of a bank hold its endpoints and its weights.
+# upper end. Banks 0 and 1 face each other in the north row and banks 2 and 3
+# in the south, and each column holds one macro role of all four banks, so a
+# lane's four-way bank select and a fill's write data stay inside one column
+# instead of running the length of the band.
 proc on_grid {value pitch {offset 0.0}} {
     expr {round(($value - $offset) / $pitch) * $pitch + $offset}
 }
@@ -102,36 +105,36 @@ set gap [expr {($core_width - 4 * $pair_width) / 3.0}]
 set north_y [expr {$core_y1 - $macro_height}]
 set south_y $core_y0
 set pairs {
-    north {0 {ep0 ep1} 0 {wt0 wt1} 1 {ep0 ep1} 1 {wt0 wt1}}
-    south {2 {ep0 ep1} 2 {wt0 wt1} 3 {ep0 ep1} 3 {wt0 wt1}}
+    north {{0 ep0 1 ep0} {0 ep1 1 ep1} {0 wt1 1 wt1} {0 wt0 1 wt0}}
+    south {{2 ep0 3 ep0} {2 ep1 3 ep1} {2 wt1 3 wt1} {2 wt0 3 wt0}}
 }
 set orient(north) {MY R0}
 set orient(south) {R180 MX}
 foreach side {north south} {
     set index 0
-    foreach {bank roles} [dict get $pairs $side] {
+    foreach pair [dict get $pairs $side] {
+        lassign $pair west_bank west_role east_bank east_role
         set west_x [on_grid [expr {$core_x0 + $index * ($pair_width + $gap)}] $site_width]
         if {$index == 3} { set west_x [expr {$core_x1 - $pair_width}] }
         set east_x [expr {$west_x + $macro_width + $channel_width}]
         set y [set ${side}_y]
-        lassign $roles west_role east_role
         lassign $orient($side) west_orient east_orient
-        place_macro -macro_name [$bank_macro($bank,$west_role) getName] -location [list $west_x $y] \
+        place_macro -macro_name [$bank_macro($west_bank,$west_role) getName] -location [list $west_x $y] \
             -orientation $west_orient -exact
-        place_macro -macro_name [$bank_macro($bank,$east_role) getName] -location [list $east_x $y] \
+        place_macro -macro_name [$bank_macro($east_bank,$east_role) getName] -location [list $east_x $y] \
             -orientation $east_orient -exact
-        set channel($bank,$west_role) [list [expr {$west_x + $macro_width}] $east_x]
+        set channel($side,$west_role) [list [expr {$west_x + $macro_width}] $east_x]
         incr index
     }
 }
 
 # TAG MACROS
-# Each tag macro sits at the mouth of its bank's endpoint channel, beside the
-# channel so that the channel stays open, with its pins facing the channel's
-# axis. Its rows are aligned like the data macros'.
-foreach bank {0 1 2 3} {
-    lassign $channel($bank,ep0) channel_x0 channel_x1
-    if {$bank < 2} {
+# The tag macros sit at the mouths of the two middle channels, next to the
+# lookup logic, beside each channel so that it stays open, with their pins
+# facing the channel's axis. Their rows are aligned like the data macros'.
+foreach {bank side role} {0 north ep1 1 north wt1 2 south ep1 3 south wt1} {
+    lassign $channel($side,$role) channel_x0 channel_x1
+    if {$side eq "north"} {
         set y [expr {floor(($north_y - $tag_gap - $tag_height) / 0.048) * 0.048}]
         set tag_orient R0
     } else {

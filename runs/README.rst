@@ -24,11 +24,14 @@ Run Check                   Result
 5   equivalence             synthesized and placed netlists both equivalent
 6   crossings               8 of 8 items passed
 7   trial global route      congested: 27% of the die over capacity, band first
+8   LANES sizing            ``LANES`` = 2 kept, 61,161 placed cells, 22.3% over 50,000
+9   macro columns by role   trial global route 0.5% of the die over capacity, from 26.3%
 === ======================= ====================================================
 
 Run 1's slack is synthesis's own layout estimate, and its cell area is the
 Liberty area of the standard cells. All seven runs come from one copy of the
-RTL (25 files), so their figures belong together.
+RTL (25 files), so their figures belong together. Run 8 comes from a later copy
+of the RTL, synthesized and placed again at each ``LANES`` value.
 
 Records:
 
@@ -42,6 +45,10 @@ Records:
 * ``06_crossings.rst``: the crossing entries, judged on the placed layout.
 * ``07_trial_global_route.rst``: a global route of the placed layout, outside
   the flow, which shows the central band short of horizontal tracks.
+* ``08_lanes_sizing.rst``: cell counts at one, two and three lanes, and the
+  choice of two.
+* ``09_macro_columns.rst``: macros grouped in columns by role, which removes
+  the band's congestion.
 
 ``keflavik_txd_place.png`` is the placed layout of run 2, drawn by
 ``flow/image.tcl`` from its DEF.
