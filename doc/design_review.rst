@@ -115,11 +115,11 @@ DR-15 medium   The interface has the L1 drop the     None in the block, which ca
                shared) answers the first new miss    must follow it.                       keeps its queue fails.
                with the wrong block, which is then
                cached under the new tag.
-DR-16 low      The plan put banks 0 and 1 in the     Each bank is one column pair with     Floorplan check (macro
-               north row and also made each bank a   endpoint macros north and weight      orientation, keep-outs and
-               column pair with a facing pair in     macros south. Each facing pair has    pin sides) at both
-               each row, and said each bank's 1,040  1,040 signal pins besides clocks,     outlines.
-               data pins lie within 12 um of the     and only its 512 read pins lie
+DR-16 low      The plan put banks 0 and 1 in the     Banks 0 and 1 face each other in the  Floorplan check (macro
+               north row and also made each bank a   north row and banks 2 and 3 in the    orientation, keep-outs and
+               column pair with a facing pair in     south; each column holds one role     pin sides) at both
+               each row, and said each bank's 1,040  of all four banks (DR-18). Only the   outlines.
+               data pins lie within 12 um of the     512 read pins of a facing pair lie
                band. Only the read pins do. Write    within 12.3 um of the band.
                data lies 19.5 to 31.8 um and
                address and control 39 to 46.6 um
@@ -129,6 +129,13 @@ DR-17 low      After a core reset the block drops    None in the block. The inte
                interface does not say what the       share ``rst_n`` or drop its           drop its expected quads
                texture unit does with the texels it  outstanding quads.                    with the block's reset.
                still expects.
+DR-18 high     With the macros in bank order, every  The four columns hold the ``ep0``,    Run 9 (trial global route
+               lane gathers each of its 1,017 bits   ``ep1``, ``wt1`` and ``wt0`` macros   of both arrangements from
+               from four channels spread over the    of all four banks, west to east, so   one netlist).
+               310 um band, and the fill data must   a bit's four-way bank select reads
+               reach all eight channels. A trial     one column and each column takes its
+               global route put 26.3% of the die     own quarter of the fill data: 0.5%
+               over capacity, 170% at worst.         over capacity, 106% at worst.
 ===== ======== ===================================== ===================================== ===========================
 
 Results of the model runs are given in Murphi models of the cache rules. The

@@ -207,15 +207,18 @@ Placement of the macros
 
 * Two macro rows, each flush with its core edge, leave a central band of
   :math:`155.8 - 2 \times 46.8 = 62.2` um for the logic.
-* Each bank is one column pair: its endpoint macros (``ep0``, ``ep1``) face
-  each other in the north row and its weight macros (``wt0``, ``wt1``) in the
-  south row, around a pin channel of about 11 um in the base outline and
-  6.6 um in the narrow one. Banks 0 to 3 lie from west to east.
+* Banks 0 and 1 face each other in the north row and banks 2 and 3 in the
+  south row, around pin channels of about 11 um in the base outline. Each of
+  the four columns holds one macro role of all four banks: ``ep0``, ``ep1``,
+  ``wt1`` and ``wt0`` from west to east (DR-18). A lane's four-way bank
+  select for one bit then reads a single column, the endpoint partition
+  select spans the two western columns and the weight select the two eastern
+  ones, and each column takes only its own quarter of the fill data.
 * North macros are MY (west of the channel) and R0 (east of it), so both pin
   edges face the channel and the read pins lie within 12.3 um of the band.
   South macros are R180 and MX for the same reason.
-* Each bank's tag macro sits in the band at the north mouth of its channel,
-  with the bank's lookup logic and address flops beside it.
+* The tag macros sit in the band at the mouths of the two middle channels
+  (``ep1`` and ``wt1``), next to the lookup logic.
 * The intake and the unpack engine lie along the north side of the band, the
   lanes at the centre of its south side and the APB file at its east end.
 
