@@ -50,5 +50,6 @@ Records:
 * ``09_macro_columns.rst``: macros grouped in columns by role, which removes
   the band's congestion.
 
-``keflavik_txd_place.png`` is the placed layout of run 2, drawn by
+``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
+role), drawn by
 ``flow/image.tcl`` from its DEF.
