@@ -38,3 +38,7 @@ endef
 # LAYOUT
 # $(PNR_RUN) SCRIPT, from the project's root
 PNR_RUN = $(PNR) -threads $(THREADS) -no_init -exit
+
+# FOUR-STATE SIMULATION
+# $(call SIM_FOUR_STATE,TOP,FILE_LIST)
+SIM_FOUR_STATE = $(SIM) sim --threads 1 --seed 1 -nospecify --top $(1) -f $(2)
