@@ -72,7 +72,9 @@
       "+test=dr7",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=unusual",
+      "+test=core_reset +test_mode"
     ]
   },
   "spec": "doc/interface.rst",

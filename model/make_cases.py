@@ -77,6 +77,7 @@ class Case:
         self.formats = collections.Counter()
         self.footprint_use = collections.Counter()
         self.notes = []
+        self.unspecified = set()
 
     def note(self, text):
         self.notes.append('Operation {}: {}.'.format(len(self.ops), text))
@@ -100,6 +101,12 @@ class Case:
         self.formats[fmt] += 1
         self.footprint_use[footprint] += 1
         return self.cache.request(fmt, footprint & 15, x0, x1, x1_next, y0, y1, y1_next, tags)
+
+    def request_unspecified(self, *fields):
+        """A request with an offset outside the footprint, whose texels are not specified."""
+        first = len(self.cache.pair_log)
+        self.request(*fields)
+        self.unspecified.update((first, first + 1))
 
     def invalidate(self):
         self.ops.append(([OP_INVALIDATE] + [0] * 8, [0] * 4))
@@ -139,8 +146,9 @@ class Case:
             for tag in self.cache.miss_log:
                 out.write('{:09x}\n'.format(tag))
         with open(os.path.join(directory, 'texels.hex'), 'w') as out:
-            for last, data in self.cache.pair_log:
-                out.write('{:01x}{:032x}\n'.format(last, data))
+            for number, (last, data) in enumerate(self.cache.pair_log):
+                flags = last | (2 if number in self.unspecified else 0)
+                out.write('{:01x}{:032x}\n'.format(flags, data))
         with open(os.path.join(directory, 'counters.hex'), 'w') as out:
             for value in self.cache.counters():
                 out.write('{:08x}\n'.format(value))
@@ -171,6 +179,9 @@ class Case:
             'Blocks in memory by kind: {}.'.format(
                 ', '.join('{} {}'.format(self.kinds[k], k) for k in sorted(self.kinds))),
         ]
+        if self.unspecified:
+            lines.append('Texel pairs marked unspecified (flag 2 in texels.hex): {}.'.format(
+                len(self.unspecified)))
         if self.notes:
             lines += ['', 'Operations are counted from 0 in requests.hex.'] + self.notes
         lines.append('')
@@ -569,6 +580,145 @@ reset.
     return case
 
 
+def layout_block(rng, footprint, accept):
+    for _ in range(4000):
+        fields = blockgen.random_fields(rng, footprint, rng.random() < 0.5)
+        if accept(fields['width'], fields['height']):
+            return blockgen.encode_fields(fields)
+    raise ValueError('no block of the wanted layout for footprint {}'.format(footprint))
+
+
+def case_unusual():
+    case = Case('unusual', 808, """
+Requests that textures laid out by block coordinates never make. Blocks whose
+weight grids use the rarest block-mode layouts (2 to 5 by 12 in 12x12 blocks,
+6 by 10 in 10x10 blocks and 10 by 6 in 10x6 blocks), each requested in both
+formats under both profiles. Error blocks whose weights and configuration
+leave fewer than zero bits for colour values, one for each even count of
+colour values from 4 to 18, and valid blocks with 14 to 18 colour values,
+each requested in both formats. Four-block quads whose tags repeat in every
+pattern of slots (slot 2 equal to slot 1 but not slot 0, slot 3 equal to slot 1
+or slot 2, slots 0 and 2 equal with slots 1 and 3 equal), first as misses and
+then as hits. Requests with offsets outside the footprint, whose texel values
+the interface leaves open: they are marked as unspecified in texels.hex, so the
+testbench checks only their order, tex_last, misses and counters, and the
+requests around them in full.
+""")
+    rng = case.rng
+
+    # rare weight grid layouts
+    rare = [(13, lambda w, h: h == 12 and w <= 5), (13, lambda w, h: h == 12 and w <= 5),
+            (11, lambda w, h: (w, h) == (6, 10)), (9, lambda w, h: (w, h) == (10, 6))]
+    textures = []
+    for number, (footprint, accept) in enumerate(rare):
+        texture = Texture(case, 120 + number, footprint, 1, 1, origin=(number, 0))
+        texture.fixed[(0, 0)] = (layout_block(rng, footprint, accept), 'layout')
+        textures.append(texture)
+    for hdr in (False, True):
+        if hdr:
+            case.profile(True)
+        for texture in textures:
+            for fmt in (0, 1):
+                for _ in range(3):
+                    texture.quad(rng.randrange(texture.block_width - 1),
+                                 rng.randrange(texture.block_height - 1), fmt)
+        case.drain()
+    case.profile(False)
+
+    # error blocks whose weights and configuration leave fewer than zero colour
+    # bits, one for each even count of colour values that allows it
+    crowded = []
+    mode_sets = [[0, 1], [0, 4], [0, 1, 0], [0, 4, 0], [0, 4, 4], [4, 4, 8], [4, 8, 8],
+                 [0, 0, 0, 4], [0, 0, 4, 4], [4, 4, 4, 8]]
+    for modes in mode_sets:
+        low, high, extra = blockgen.encode_modes(modes)
+        choices = []
+        for footprint in (9, 11, 13):
+            for layout in blockgen.layouts_for(footprint):
+                weight_bits = astc.ise_bit_count(layout[0] * layout[1] * (layout[2] + 1), layout[3])
+                if (len(modes) < 4 or not layout[2]) and 99 - weight_bits - extra - 2 * layout[2] < 0:
+                    choices.append((footprint, layout, weight_bits))
+        footprint, layout, weight_bits = rng.choice(choices)
+        block = rng.choice(blockgen.BLOCK_MODES[layout]) | ((len(modes) - 1) << 11)
+        block |= rng.getrandbits(10) << 13 | low << 23
+        block |= high << (128 - weight_bits - extra)
+        if layout[2]:
+            block |= rng.getrandbits(2) << (128 - weight_bits - extra - 2)
+        block |= rng.getrandbits(weight_bits) << (128 - weight_bits)
+        fields = astc.record_fields(astc.decode_record(block, footprint, True))
+        expect(fields['error'], 'a block without room for colour bits must be an error block')
+        crowded.append((footprint, block))
+    # blocks with 15 to 18 colour values
+    for modes in ([12, 12], [8, 8, 8], [4, 4, 4, 4], [12, 8]):
+        footprint = rng.choice((4, 7, 10))
+        fields = blockgen.random_fields(rng, footprint, True, modes=modes)
+        crowded.append((footprint, blockgen.encode_fields(fields)))
+    for number, (footprint, block) in enumerate(crowded):
+        texture = Texture(case, 126 + number, footprint, 1, 1, origin=(number, 2))
+        texture.fixed[(0, 0)] = (block, 'crowded')
+        for fmt in (0, 1):
+            texture.quad(rng.randrange(texture.block_width - 1),
+                         rng.randrange(texture.block_height - 1), fmt)
+    case.profile(True)
+    case.drain()
+    case.profile(False)
+
+    # repeated tags within one quad
+    def tag(field, index, bank):
+        return (0x7C000 + field) << 8 | index << 2 | bank
+
+    def block_for(tag_value, footprint):
+        if tag_value not in case.memory:
+            case.add_block(tag_value, make_block(rng, footprint, pick_kind(rng, EVERY_KIND)),
+                           footprint, 'alias')
+        return tag_value
+
+    patterns = [(0, 1, 1, 2), (0, 1, 2, 1), (0, 1, 2, 2), (0, 1, 0, 1), (0, 0, 1, 1),
+                (0, 1, 1, 0), (0, 1, 1, 1), (0, 0, 0, 1)]
+    for number, pattern in enumerate(patterns):
+        footprint = rng.randrange(14)
+        width, height = astc.footprint_size(footprint)
+        banks = [rng.randrange(4) for _ in range(3)]
+        distinct = [block_for(tag(16 * number + k, rng.randrange(64), banks[k]), footprint)
+                    for k in range(3)]
+        tags = [distinct[k] for k in pattern]
+        for fmt in (0, 1):
+            case.request(fmt, footprint, rng.randrange(width), rng.randrange(width), 1,
+                         rng.randrange(height), rng.randrange(height), 1, tags)
+        case.drain()
+
+    # offsets outside the footprint
+    plain = Texture(case, 124, 0, 2, 2, mix=EVERY_KIND, origin=(0, 4))
+    wide = Texture(case, 125, 4, 2, 2, mix=EVERY_KIND, origin=(4, 4))
+    for texture in (plain, wide):
+        for index in range(12):
+            texture.quad(rng.randrange(texture.width_texels - 1),
+                         rng.randrange(texture.height_texels - 1), rng.getrandbits(1))
+            if index % 3 == 2:
+                bx, by = rng.randrange(texture.width), rng.randrange(texture.height)
+                tags = [texture.block(bx, by)] + [case.junk_tag() for _ in range(3)]
+                case.request_unspecified(rng.getrandbits(1), texture.footprint,
+                                         rng.randrange(texture.block_width, 16), rng.randrange(16), 0,
+                                         rng.randrange(16), rng.randrange(texture.block_height, 16), 0,
+                                         tags)
+    # a full 64-weight grid read below its last row
+    for number, dual in enumerate((0, 1)):
+        texture = Texture(case, 140 + number, 13, 1, 1, origin=(number, 6))
+        for _ in range(4000):
+            fields = blockgen.random_fields(rng, 13, False, dual=dual)
+            if fields['width'] * fields['height'] * (dual + 1) == 64:
+                break
+        else:
+            raise ValueError('no full grid found')
+        texture.fixed[(0, 0)] = (blockgen.encode_fields(fields), 'full grid')
+        tags = [texture.block(0, 0)] + [case.junk_tag() for _ in range(3)]
+        for fmt in (0, 1):
+            case.request_unspecified(fmt, 13, rng.randrange(12), rng.randrange(16), 0,
+                                     rng.randrange(12, 16), rng.randrange(12, 16), 0, tags)
+    case.drain()
+    return case
+
+
 def check_written(name):
     """Read a written case back and recompute its texels without the cache model.
 
@@ -601,6 +751,11 @@ def check_written(name):
         requests += 1
         _, fmt, footprint, x0, x1, x1_next, y0, y1, y1_next = fields
         tags = [(word >> (36 * slot)) & ((1 << 36) - 1) for slot in range(4)]
+        if pairs[position] >> 129 or pairs[position + 1] >> 129:
+            expect(pairs[position] >> 128 == 2 and pairs[position + 1] >> 128 == 3,
+                   '{}: pair {} marked unspecified alone'.format(name, position))
+            position += 2
+            continue
         values = []
         for texel in range(4):
             slot = (((texel >> 1) & y1_next) << 1) | (texel & 1 & x1_next)
@@ -621,7 +776,7 @@ def check_written(name):
 def main():
     builders = [case_workload, lambda: case_random('random1', 201, 14),
                 lambda: case_random('random2', 202, 15), case_seams, case_special, case_dr7,
-                case_reset_a, case_reset_b]
+                case_reset_a, case_reset_b, case_unusual]
     for build in builders:
         case = build()
         case.write()
