@@ -240,8 +240,10 @@ programmed profile, and an APB reset alone returns the profile to LDR.
 
 Hit latency. With ``tex_ready`` high and no earlier request in progress, a
 request accepted at edge E0 whose blocks all hit in one pass gives its first
-pair at E8 and its last at E9 (9 clocks). Hit quads, straddling ones
-included, follow each other every two clocks, which is two texels a clock.
+pair at E8 and its last at E9 (9 clocks). The same holds for a one-pass hit
+accepted two or more clocks after the previous request, since that request
+no longer holds the lookup. Hit quads, straddling ones included, follow each
+other every two clocks, which is two texels a clock.
 
 APB register file (east)
 ------------------------

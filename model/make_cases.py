@@ -261,7 +261,8 @@ isolated one-block hit followed by a drain, for the hit latency. Then 240 hit
 quads, one-, two- and four-block, every one a single pass, to be sent back to
 back with tex_ready high for the throughput window, and a drain. Then 80 quads
 over a third texture (6x6 blocks) with misses, for back-pressure, a drain and
-an idle pause of 2000 cycles.
+an idle pause of 2000 cycles. Last come 48 hit quads of the same kinds as the
+throughput window, to be sent two to five clocks apart, and a drain.
 """)
     rng = case.rng
     small = Texture(case, 1, 0, 8, 8)
@@ -288,29 +289,34 @@ an idle pause of 2000 cycles.
     case.drain()
     expect(case.cache.misses == misses, 'the isolated request must hit')
 
+    # four-, two- and one-block hit quads, each one pass
+    def hit_quads(count):
+        first = len(case.cache.pass_counts)
+        before = case.cache.misses
+        for index in range(count):
+            texture = small if index % 3 else large
+            kind = index % 4
+            bx = rng.randrange(7)
+            by = rng.randrange(7)
+            if kind == 0:
+                u, v = texture.corner(bx, by)
+            elif kind == 1:
+                u = (bx + 1) * texture.block_width - 1
+                v = by * texture.block_height + rng.randrange(texture.block_height - 1)
+            elif kind == 2:
+                u = bx * texture.block_width + rng.randrange(texture.block_width - 1)
+                v = (by + 1) * texture.block_height - 1
+            else:
+                u = bx * texture.block_width + rng.randrange(texture.block_width - 1)
+                v = by * texture.block_height + rng.randrange(texture.block_height - 1)
+            texture.quad(u, v, rng.getrandbits(1))
+        case.drain()
+        expect(case.cache.misses == before, 'hit quads must only hit')
+        expect(set(case.cache.pass_counts[first:]) == {1}, 'hit quads take one pass')
+
     # throughput window
-    first = len(case.cache.pass_counts)
     case.note('first of the 240 hit quads of the throughput window')
-    for index in range(240):
-        texture = small if index % 3 else large
-        kind = index % 4
-        bx = rng.randrange(7)
-        by = rng.randrange(7)
-        if kind == 0:
-            u, v = texture.corner(bx, by)
-        elif kind == 1:
-            u = (bx + 1) * texture.block_width - 1
-            v = by * texture.block_height + rng.randrange(texture.block_height - 1)
-        elif kind == 2:
-            u = bx * texture.block_width + rng.randrange(texture.block_width - 1)
-            v = (by + 1) * texture.block_height - 1
-        else:
-            u = bx * texture.block_width + rng.randrange(texture.block_width - 1)
-            v = by * texture.block_height + rng.randrange(texture.block_height - 1)
-        texture.quad(u, v, rng.getrandbits(1))
-    case.drain()
-    expect(case.cache.misses == misses, 'the throughput window must only hit')
-    expect(set(case.cache.pass_counts[first:]) == {1}, 'the throughput window takes one pass')
+    hit_quads(240)
 
     # misses with back-pressure
     case.note('first of the 80 quads with misses')
@@ -322,6 +328,10 @@ an idle pause of 2000 cycles.
     case.note('the idle pause of 2000 cycles')
     case.pause(2000)
     case.drain()
+
+    # spaced hits, for the latency behind an earlier quad
+    case.note('first of the 48 spaced hit quads')
+    hit_quads(48)
     return case
 
 
@@ -438,6 +448,36 @@ def dr9_blocks(rng):
     return blocks
 
 
+def scale_block(rng, footprint, mode_value):
+    """A one-partition block in HDR endpoint mode 7 whose values give mode_value.
+
+    The red, green and blue endpoints are all distinct, so a wrong major
+    component or a wrong shift shows in the texels.
+    """
+    for _ in range(4000):
+        fields = blockgen.random_fields(rng, footprint, True, modes=[7])
+        weight_bits = astc.ise_bit_count(
+            fields['width'] * fields['height'] * (fields['dual'] + 1), fields['weight_quant'])
+        quant = blockgen.colour_quant_for([7], weight_bits, fields['dual'])
+        table = astc.COLOUR_UNQUANT[quant]
+        wanted = [lambda value: value >> 6 == mode_value & 3,
+                  lambda value: value >> 7 == (mode_value >> 2) & 1,
+                  lambda value: value >> 7 == mode_value >> 3,
+                  lambda value: True]
+        raw = []
+        for accept in wanted:
+            choices = [code for code in range(len(table)) if accept(table[code])]
+            raw.append(rng.choice(choices))
+        fields['colour_raw'] = raw
+        block = blockgen.encode_fields(fields)
+        record = astc.decode_record(block, footprint, True)
+        endpoints = [[(record >> (16 * ((endpoint * 4) + channel))) & 0xFFFF for channel in range(3)]
+                     for endpoint in range(2)]
+        if all(len(set(colour)) == 3 for colour in endpoints):
+            return block
+    raise ValueError('no mode 7 block found for mode value {}'.format(mode_value))
+
+
 def case_special():
     case = Case('special', 404, """
 Configuration words and special blocks, each block alone in a 1x1-block texture
@@ -450,7 +490,11 @@ error blocks of every kind (reserved block modes, grids bigger than the
 footprint, weight bits outside 24 to 96, more than 64 weights, dual plane with
 four partitions, more than 18 colour values, too few colour bits, bad
 void-extent coordinates), LDR and HDR void-extent blocks, and HDR blocks. All
-are requested under the LDR profile, then again after a change to HDR.
+are requested under the LDR profile, then again after a change to HDR. Last,
+under the HDR profile, one block in HDR endpoint mode 7 (base and scale) for
+each of the 16 mode values that select its major component and bit layout,
+with distinct red, green and blue endpoints, each requested at two FP16 quads
+and one UNORM8 quad.
 """)
     rng = case.rng
     entries = []
@@ -488,6 +532,17 @@ are requested under the LDR profile, then again after a change to HDR.
     case.profile(False)
     for texture in textures[:4]:
         texture.quad(0, 0, 1)
+    case.drain()
+
+    # base and scale endpoints, every mode value
+    case.profile(True)
+    for mode_value in range(16):
+        footprint = rng.randrange(14)
+        texture = Texture(case, 160 + mode_value, footprint, 1, 1, origin=(mode_value, 4))
+        texture.fixed[(0, 0)] = (scale_block(rng, footprint, mode_value), 'base and scale')
+        for fmt in (1, 1, 0):
+            texture.quad(rng.randrange(texture.block_width - 1),
+                         rng.randrange(texture.block_height - 1), fmt)
     case.drain()
     return case
 
