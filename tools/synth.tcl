@@ -29,8 +29,9 @@ read_lef -library $lef_dir/fakeram7_64x28.lef
 # Scan flops are swapped in after the floorplan, so every flop used here must
 # have a scan twin: DFFHQN and DFFLQN do, the Q-output x4 flops, the flop with
 # set and clear and the latches do not. The thin cells are barred as in the
-# platform, to ease routing.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+# platform, to ease routing. The full adder's LEF leaves out its inner M2 and
+# V1, so the router sets its own vias too close to them (V1.S.2 in the GDS).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 
 # REGISTERS
