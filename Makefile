@@ -6,19 +6,21 @@ LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC = constraints/keflavik_txd_func.sdc
+SDC_SHIFT = constraints/keflavik_txd_shift.sdc
 SIGNOFF = signoff/keflavik_txd.toml
 
-BUILD = build/flow
+BUILD ?= build/flow
 STAMPS = $(BUILD)/stamps
 SYNTH_DIR = $(BUILD)/synth
 LAYOUT_DIR = $(BUILD)/layout
 NETLIST = $(SYNTH_DIR)/$(TOP).v
-FLOW_COMMON = flow/config.tcl flow/libraries.tcl
+FLOW_COMMON = flow/config.tcl flow/libraries.tcl flow/checks.tcl flow/report.tcl
+FLOW_CORNERS = flow/config.tcl flow/corners.tcl flow/checks.tcl flow/report.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place image early equiv equiv-place check-floorplan bench ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish gds image route-image early equiv equiv-place check-floorplan bench signoff own-checks ci clean FORCE
 
-all: place
+all: gds
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, never for a date alone.
@@ -38,7 +40,7 @@ $(NETLIST): $(STAMPS)/synth.hash
 synth: $(NETLIST)
 
 # FLOORPLAN, GRID AND SCAN FLOPS
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) SDC=$(SDC_FUNC)
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
 $(eval $(call stamp,floorplan,$(NETLIST) $(SDC_FUNC) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl,$(PNR_RUN)))
 $(LAYOUT_DIR)/scan.odb: $(STAMPS)/floorplan.hash
 	@mkdir -p $(LAYOUT_DIR)
@@ -56,10 +58,55 @@ $(LAYOUT_DIR)/place.def: $(STAMPS)/place.hash
 	@cat $(LAYOUT_DIR)/place_report.txt
 place: $(LAYOUT_DIR)/place.def
 
+# CLOCK TREE AND REPAIR
+$(eval $(call stamp,cts,$(LAYOUT_DIR)/place.def $(SDC_FUNC) $(FLOW_CORNERS) flow/cts.tcl,$(PNR_RUN)))
+$(LAYOUT_DIR)/cts.def: $(STAMPS)/cts.hash
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/cts.log flow/cts.tcl > /dev/null
+	@grep -E '^(worst|total|macro_hold|cells|slvt_share|utilization)' $(LAYOUT_DIR)/cts_report.txt
+cts: $(LAYOUT_DIR)/cts.def
+
+# ROUTING
+$(eval $(call stamp,route,$(LAYOUT_DIR)/cts.def $(SDC_FUNC) $(FLOW_CORNERS) flow/route.tcl,$(PNR_RUN)))
+$(LAYOUT_DIR)/route.def: $(STAMPS)/route.hash
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/route.log flow/route.tcl > /dev/null
+	@cat $(LAYOUT_DIR)/global_route_report.txt
+route: $(LAYOUT_DIR)/route.def
+
+# ECO ON EXTRACTED TIMING
+$(eval $(call stamp,eco,$(LAYOUT_DIR)/route.def $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_CORNERS) flow/eco.tcl,$(PNR_RUN)))
+$(LAYOUT_DIR)/eco.def: $(STAMPS)/eco.hash
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/eco.log flow/eco.tcl > /dev/null
+	@cat $(LAYOUT_DIR)/eco_before.txt
+eco: $(LAYOUT_DIR)/eco.def
+
+# FILL AND FINAL VIEWS
+# The ECO's database is the final one; ROUTED=route takes the router's instead.
+ROUTED ?= eco
+$(eval $(call stamp,finish,$(LAYOUT_DIR)/$(ROUTED).def $(SDC_FUNC) $(FLOW_CORNERS) flow/finish.tcl,$(PNR_RUN) $(ROUTED)))
+$(LAYOUT_DIR)/final.def: $(STAMPS)/finish.hash
+	$(LAYOUT_ENV) ROUTED=$(ROUTED) $(PNR_RUN) -log $(LAYOUT_DIR)/finish.log flow/finish.tcl > /dev/null
+	@cat $(LAYOUT_DIR)/final_report.txt
+finish: $(LAYOUT_DIR)/final.def
+
+# GDS
+# KLayout merges the cells' drawn layouts into the DEF with the platform's layer map.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+GDS_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_64x28.lef)
+GDS_CELLS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $< $@ $(GDS_LEFS) -- $(GDS_CELLS)
+gds: $(LAYOUT_DIR)/final.gds
+
 # PICTURE
 image: $(LAYOUT_DIR)/place.png
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_init -exit flow/image.tcl > $(LAYOUT_DIR)/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -threads $(THREADS) -no_init -exit flow/image.tcl > $(LAYOUT_DIR)/image.log 2>&1
+
+route-image: $(LAYOUT_DIR)/route.png
+$(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/final.def flow/route_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -threads $(THREADS) -no_init -exit flow/route_image.tcl > $(LAYOUT_DIR)/route_image.log 2>&1
 
 # CHECKS
 early: $(LAYOUT_DIR)/place.def
@@ -83,11 +130,24 @@ equiv-place: $(LAYOUT_DIR)/place.def
 	python3 flow/drop_ports.py $(LAYOUT_DIR)/place.v $(EQUIV_PLACE_DIR)/in/netlist.v scan_out
 	$(call equiv_check,$(EQUIV_PLACE_DIR),$(EQUIV_LAYOUT_JOB),scan_out)
 
+# SIGN-OFF
+# The whole sign-off of the routed layout, then the project's own checks.
+signoff: $(LAYOUT_DIR)/final.gds $(NETLIST)
+	signoff run $(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	$(MAKE) --no-print-directory power-windows
+	$(MAKE) --no-print-directory reset-xcheck
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v
+	$(MAKE) --no-print-directory targets
+
+# The function checks: lock, design description, every bench run, coverage and mutants.
 bench:
-	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench
+	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function
 
 # Every step runs, and the last line counts them.
-CI_STEPS = bench place equiv equiv-place early check-floorplan
+CI_STEPS = bench place equiv equiv-place early check-floorplan reset-xcheck scan-shift
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -99,3 +159,7 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# OWN CHECKS
+include scripts/verify.mk
+include scripts/targets.mk

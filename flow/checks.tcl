@@ -6,12 +6,30 @@ proc read_constraints {file} {
     if {[regexp -line {^.*not found.*$} $text line]} { error "constraint matches nothing: $line" }
 }
 
+# Behind the tree the timer also lists input ports that drive nothing as
+# unconstrained endpoints. Those lines are dropped, and every other one counts.
 proc require_constrained {} {
     sta::with_output_to_variable text {
         check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
     }
-    if {[string trim $text] ne ""} {
-        puts $text
+    set block [ord::get_db_block]
+    set kept {}
+    set dropped 0
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        set port [expr {$name eq "" ? "NULL" : [$block findBTerm $name]}]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {
+            incr dropped
+            continue
+        }
+        lappend kept $line
+    }
+    set kept [join $kept "\n"]
+    if {[regexp {There are (\d+) unconstrained endpoints} $kept -> count] && $count == $dropped} {
+        regsub -line {^.*There are \d+ unconstrained endpoints.*$} $kept "" kept
+    }
+    if {[string trim $kept] ne ""} {
+        puts $kept
         error "timing setup is not clean"
     }
 }

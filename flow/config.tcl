@@ -4,13 +4,16 @@ set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
-set thin_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+# Thin cells are barred to ease routing, and the full adder because its LEF
+# lacks the inner V1 that the router must keep clear of.
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7*}
 
 # FLOORPLAN
 set utilization 0.42            ;# standard cells over core less macros
 set aspect 2.0                  ;# core width over height
 set core_margin 1.08            ;# die edge to core edge, keeps both macro rows on M4 tracks
 set channel_width 11.0          ;# pin channel inside each facing macro pair
+set pair_gap 0.216              ;# between neighbouring pairs, at least
 set macro_halo 2.0              ;# rows kept this far from every macro
 set min_band 40.0               ;# central band between the macro rows, at least
 set tag_gap 2.0                 ;# tag macro below or above its data macros
@@ -35,3 +38,21 @@ set clk_chains 15
 set pclk_chains 1
 set slvt_share 0.25             ;# SLVT cells over all cells, at most
 set placed_utilization 0.65     ;# cells over core less macros after repair, at most
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 40           ;# ps, inside the sign-off's 30 to 47 ps window for port registers
+set bank_gate_cell ICGx5_ASAP7_75t_L
+set hold_margin 2               ;# ps, at both corners
+set eco_hold_margin 10          ;# ps, on extracted wires, for the sign-off's own extraction
+
+# ROUTING
+# Share of each layer's tracks kept from the global router. M2 and M3 keep
+# some room for pin access, and M4 to M7 give every track to the buses across
+# the band.
+set layer_adjustments {M2 0.10 M3 0.10 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+set congestion_iterations 100   ;# a fixed count, which also keeps the router from ending early
+set overflow_allowance 0        ;# tracks over all layers that may go on to detailed routing
+set detail_route_minutes 25     ;# bound on each detailed route
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -57,7 +57,9 @@ set site_width 0.054
 set pair_width [expr {2 * $macro_width + $channel_width}]
 set core_area [expr {$cell_area / $utilization + $macro_area}]
 set core_width [expr {sqrt($core_area * $aspect)}]
-set min_width [expr {4 * $pair_width + 2 * $site_width}]
+# Neighbouring pairs stand back to back, and their M4 obstructions need a gap
+# that the router accepts: 0.044 um was reported as a spacing violation.
+set min_width [expr {4 * $pair_width + 3 * $pair_gap}]
 if {$core_width < $min_width} {
     puts "Core width [format %.1f $core_width] um is under the macro rows' [format %.1f $min_width] um, widened"
     set core_width $min_width
@@ -68,7 +70,11 @@ if {$rows < $min_rows} {
     puts "Core height [format %.1f [expr {$rows * $row_height}]] um leaves too low a band, raised"
     set rows $min_rows
 }
+# The nearest count of 8k+4 rows, so that the utilization stays nearest its aim
 set rows [expr {$rows + (12 - $rows % 8) % 8}]
+if {$rows - 8 >= $min_rows && abs($rows - 8 - $core_area / $core_width / $row_height) < abs($rows - $core_area / $core_width / $row_height)} {
+    incr rows -8
+}
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {max($sites * $site_width, $min_width)}]

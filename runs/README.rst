@@ -4,9 +4,11 @@ Runs
 Each run below decided something about the flow or showed a choice to make. Timing is at SS
 (0.63 V, 100 C) with the functional constraints, 5% OCV on cells and nets and
 10% on the macros. Before clock tree synthesis the clocks are ideal, so the
-hold figures only show that no path is short by construction. Nothing has been
-routed yet, so the overflow column gives the global placer's final density
-overflow and DRC is not run.
+hold figures only show that no path is short by construction. For runs 1 and 2
+the overflow column gives the global placer's final density overflow. From
+run 10 on the clocks are propagated, the hold figure is the worst of SS and FF,
+the overflow column gives the global router's overflow in tracks, and the DRC
+column the detailed router's own violations.
 
 === ======================= ========= ======== ========= ======== ===== ==========
 Run Stage                   WNS (ps)  TNS (ps) Hold (ps) Overflow DRC   Cell area
@@ -14,6 +16,9 @@ Run Stage                   WNS (ps)  TNS (ps) Hold (ps) Overflow DRC   Cell are
 === ======================= ========= ======== ========= ======== ===== ==========
 1   synthesis               +1 (est.) n/a      n/a       n/a      n/a   7,469
 2   detailed placement      +54.8     0.0      +23.2     0.0988   n/a   9,560.4
+10  clock tree and repair   +21.2     0.0      +6.1      n/a      n/a   9,827.3
+11  route and fill          +38.1     0.0      -4.9      0        0     10,065.2
+13  ECO after route         +27.2     0.0      +10.3     0        0     10,656.3
 === ======================= ========= ======== ========= ======== ===== ==========
 
 === ======================= ====================================================
@@ -26,12 +31,16 @@ Run Check                   Result
 7   trial global route      congested: 27% of the die over capacity, band first
 8   LANES sizing            ``LANES`` = 2 kept, 61,161 placed cells, 22.3% over 50,000
 9   macro columns by role   trial global route 0.5% of the die over capacity, from 26.3%
+12  whole sign-off          SIGNOFF FAIL: 23 passed, 6 failed
+13  whole sign-off          SIGNOFF FAIL: 27 passed, only ``ir`` failed (3.43%)
 === ======================= ====================================================
 
 Run 1's slack is synthesis's own layout estimate, and its cell area is the
 Liberty area of the standard cells. All seven runs come from one copy of the
 RTL (25 files), so their figures belong together. Run 8 comes from a later copy
-of the RTL, synthesized and placed again at each ``LANES`` value.
+of the RTL, synthesized and placed again at each ``LANES`` value. Runs 10 to 12
+share one later copy, and run 13 a later one again, with ``FAx1`` barred. The
+slack of runs 11 and 13 is on the flow's own extraction after routing.
 
 Records:
 
@@ -49,7 +58,15 @@ Records:
   choice of two.
 * ``09_macro_columns.rst``: macros grouped in columns by role, which removes
   the band's congestion.
+* ``10_clock_tree.rst``: the clock tree, the early macro clocks of DR-10 and
+  the repairs behind the tree.
+* ``11_route.rst``: global and detailed routing, fill and the GDS merge.
+* ``12_first_signoff.rst``: the first whole sign-off and what each failure
+  came from.
+* ``13_eco_signoff.rst``: the ECO on extracted timing and the second whole
+  sign-off.
 
 ``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
 role), drawn by
-``flow/image.tcl`` from its DEF.
+``flow/image.tcl`` from its DEF. ``keflavik_txd_route.png`` is the routed
+layout of run 13, drawn by ``flow/route_image.tcl`` from its final DEF.

@@ -1,5 +1,12 @@
 include = "signoff/keflavik_txd.limits.toml"
 design = "design.json"
+patience = 3                        # a dirty route makes the routing and deck checks slow
+
+# The power window is the workload's steady hit stretch, the full load that the
+# drop analysis needs; the idle window is chosen with -D for the idle target.
+[vars]
+power_from = "busy_start_ns"
+power_to = "busy_end_ns"
 
 [files]
 synth = "build/flow/synth/keflavik_txd.v"
@@ -58,8 +65,24 @@ reason = "held while the profile request is up, and taken once its synchronizer 
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.snapshot"]
-to = ["u_apb.read_data"]
+to = ["u_apb.done_data"]
 reason = "the counter snapshot is held while the snapshot acknowledge is up, and read once its synchronizer has seen it"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = [
+    "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]",
+    "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
+    "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+    "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+    "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+    "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+    "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+    "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"
+]
+reason = "registers sit on word addresses, so the two low address bits are not decoded, and the only writable fields are bit 0 of CTRL and of INVALIDATE"
 
 # SCAN
 
@@ -73,3 +96,17 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
+# COVERAGE EXCLUSIONS
+
+[[coverage.exclude]]
+module = "txd_apb"
+text = ["default: begin"]
+reason = "state is only ever written with IDLE, INVALIDATE_WAIT or SNAPSHOT_WAIT, so code 3 never occurs"
+
+[[coverage.exclude]]
+module = "txd_output"
+text = ["else if (needed[group * LANES + lane])"]
+reason = "with LANES at 2 both groups carry two texels, so every slot is needed and the final else is never taken"
