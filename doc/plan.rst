@@ -163,12 +163,12 @@ area:
 
 The core is twice as wide as it is tall, so its width is
 :math:`W = \sqrt{2 A_{core}}` and its height :math:`H = W / 2`. The die adds a
-margin of 2.16 um (eight rows) on every side for the pins and the edge of the
+margin of 1.08 um (four rows) on every side for the pins and the edge of the
 power grid. Width is rounded to the 0.054 um site and height to the 0.27 um
 row.
 
 The narrow revision removes a strip of 6% of the die width from the east
-edge, so its core is :math:`W_n = 0.94 W_{die} - 4.32` wide at the same
+edge, so its core is :math:`W_n = 0.94 W_{die} - 2.16` wide at the same
 height. Its utilization follows from the same cells:
 
 .. math::
@@ -180,33 +180,42 @@ The specification's 42% and about 48% agree only if the macros fill about
 about 0.196 um2 each). That is our cell-area estimate until synthesis.
 
 =============================== ================= ==========================
-Figure                          Estimate          First synthesis
+Figure                          Estimate          Run 13
 =============================== ================= ==========================
-Cell area :math:`A_{cells}`     9,789 um2         (to be entered from the
-                                                  run record)
-Core, base                      311.6 x 155.8 um  (derived)
-Die, base                       315.9 x 160.1 um  (derived)
-Core, narrow                    292.6 x 155.8 um  (derived)
-Die, narrow                     297.0 x 160.1 um  (derived)
-Utilization, base               42.0%             42.0% by construction
-Utilization, narrow             48.1%             (derived)
+Cell area :math:`A_{cells}`     9,789 um2         8,478.4 um2 (synthesis,
+                                                  scan flops swapped)
+Core, base                      311.6 x 155.8 um  311.634 x 145.800 um
+Die, base                       315.9 x 160.1 um  313.794 x 147.960 um
+                                                  (46,429 um2)
+Core, narrow                    292.6 x 155.8 um  (from the narrow script)
+Die, narrow                     297.0 x 160.1 um  294.966 x 147.960 um
+Utilization, base               42.0%             42.0%
+Utilization, narrow             48.1%             about 48.6%
 =============================== ================= ==========================
+
+The run 13 outline comes from the flow's floorplan stage: the macro rows fix
+the width (four facing pairs of 77.5 um and the gaps between them), the core
+height follows from the 42% at the nearest whole row, and the die margin is
+1.08 um, so that both macro rows' M4 pins fall on M4 tracks. The narrow
+figures are 94% of that die width at the same height. The RTL was frozen at
+commit e04c293, and this base outline is the one that the limits can take.
 
 Were the outline free to follow the cell area, the narrow figure would move
 little: 8,000 um2 would give 49.0% and 12,000 um2 47.5%. It cannot shrink
 without bound, though. The eight 64x256 macros of a row take 266 um, and we
 keep each of the four pin channels at least 6.5 um wide in the narrow row, so
-the base die must be at least :math:`(266 + 4 \times 6.5 + 4.32)/0.94 =
-315.2` um wide. The estimate clears this by 0.7 um. A cell area under the
-estimate therefore keeps the outline at this floor and lowers both
-utilizations. Below about 9,690 um2 of cells the 42% start cannot be met with
-a 2:1 outline, and the channel width or the aspect ratio must then give.
+the base die must be at least :math:`(266 + 4 \times 6.5 + 2.16)/0.94 =
+312.9` um wide. Run 13's base die is 313.794 um wide, so the narrow channels
+come out near this floor, and the narrow floorplan script reports their exact
+width. A smaller cell area keeps the outline at this floor and lowers both
+utilizations, so the 42% start then needs a narrower channel or another
+aspect ratio.
 
 Placement of the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * Two macro rows, each flush with its core edge, leave a central band of
-  :math:`155.8 - 2 \times 46.8 = 62.2` um for the logic.
+  :math:`145.8 - 2 \times 46.8 = 52.2` um for the logic in run 13.
 * Banks 0 and 1 face each other in the north row and banks 2 and 3 in the
   south row, around pin channels of about 11 um in the base outline. Each of
   the four columns holds one macro role of all four banks: ``ep0``, ``ep1``,
