@@ -138,6 +138,12 @@ DR-18 high     With the macros in bank order, every  The four columns hold the `
                over capacity, 170% at worst.         over capacity, 106% at worst.
 ===== ======== ===================================== ===================================== ===========================
 
-Results of the model runs are given in Murphi models of the cache rules. The
-covering testbench runs and flow checks above have not been run yet. Each row
-stays open until its run is recorded in runs/.
+Results of the model runs are given in Murphi models of the cache rules.
+Every testbench run named above passed in the function checks at commit
+36ea969 and again in the whole sign-off of run 13. The first synthesis at
+``LANES`` 1, 2 and 3 is run 8, the trial routes of both macro arrangements are
+runs 7 and 9, hold at FF after the tree with the count of delay cells at the
+macro inputs is runs 10 and 13, the four-state reset check runs in CI
+(``make reset-xcheck``), and the floorplan check holds the pin-side rule at
+the base outline in CI. The floorplan check has not yet been run on the
+narrow outline, so DR-11 is covered at the base outline only.
