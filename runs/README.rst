@@ -33,6 +33,7 @@ Run Check                   Result
 9   macro columns by role   trial global route 0.5% of the die over capacity, from 26.3%
 12  whole sign-off          SIGNOFF FAIL: 23 passed, 6 failed
 13  whole sign-off          SIGNOFF FAIL: 27 passed, only ``ir`` failed (3.43%)
+14  last RTL change         variable-offset writes rewritten; RTL frozen at e04c293
 === ======================= ====================================================
 
 Run 1's slack is synthesis's own layout estimate, and its cell area is the
@@ -65,6 +66,9 @@ Records:
   came from.
 * ``13_eco_signoff.rst``: the ECO on extracted timing and the second whole
   sign-off.
+
+* ``14_rtl_freeze.rst``: the last RTL change, for the mutant draw, and the
+  freeze.
 
 ``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
 role), drawn by
