@@ -66,7 +66,6 @@ Records:
   came from.
 * ``13_eco_signoff.rst``: the ECO on extracted timing and the second whole
   sign-off.
-
 * ``14_rtl_freeze.rst``: the last RTL change, for the mutant draw, and the
   freeze.
 
