@@ -18,7 +18,7 @@ FLOW_COMMON = flow/config.tcl flow/libraries.tcl flow/checks.tcl flow/report.tcl
 FLOW_CORNERS = flow/config.tcl flow/corners.tcl flow/checks.tcl flow/report.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish gds image route-image early equiv equiv-place check-floorplan bench signoff own-checks ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish gds image route-image early equiv equiv-place check-floorplan bench signoff own-checks model ci clean FORCE
 
 all: gds
 
@@ -159,6 +159,11 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# MURPHI MODELS
+# Outside CI: each model may take up to five minutes.
+model:
+	$(MAKE) -C model/murphi model
 
 # OWN CHECKS
 include scripts/verify.mk
