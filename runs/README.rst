@@ -34,6 +34,7 @@ Run Check                   Result
 12  whole sign-off          SIGNOFF FAIL: 23 passed, 6 failed
 13  whole sign-off          SIGNOFF FAIL: 27 passed, only ``ir`` failed (3.43%)
 14  last RTL change         variable-offset writes rewritten; RTL frozen at e04c293
+15  M5 straps at 5.4 um     IR drop 1.96% (from 3.43%), ``power`` and ``ir`` only
 === ======================= ====================================================
 
 Run 1's slack is synthesis's own layout estimate, and its cell area is the
@@ -68,6 +69,8 @@ Records:
   sign-off.
 * ``14_rtl_freeze.rst``: the last RTL change, for the mutant draw, and the
   freeze.
+* ``15_ir_straps.rst``: finer M5 straps, which bring the tag macros' drop
+  under the limit.
 
 ``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
 role), drawn by
