@@ -35,6 +35,8 @@ Run Check                   Result
 13  whole sign-off          SIGNOFF FAIL: 27 passed, only ``ir`` failed (3.43%)
 14  last RTL change         variable-offset writes rewritten; RTL frozen at e04c293
 15  M5 straps at 5.4 um     IR drop 1.96% (from 3.43%), ``power`` and ``ir`` only
+16  ``make signoff``, clean SIGNOFF PASS, 28 checks; own checks pass, idle power
+    checkout                10.6% after its macro count was fixed
 === ======================= ====================================================
 
 Run 1's slack is synthesis's own layout estimate, and its cell area is the
@@ -71,6 +73,8 @@ Records:
   freeze.
 * ``15_ir_straps.rst``: finer M5 straps, which bring the tag macros' drop
   under the limit.
+* ``16_clean_signoff.rst``: ``make signoff`` from a clean checkout, the whole
+  sign-off and the project's own checks.
 
 ``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
 role), drawn by

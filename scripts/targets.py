@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import json
 import os
 import re
@@ -277,6 +278,25 @@ def clocks(arguments):
                    f"sign-off clocks check failed at {', '.join(failed[:3]) or 'an unnamed item'}")
 
 
+def macro_liberty_power(path):
+    # The report's macro figure also holds the drop analysis's per-macro
+    # allowance, which is not Liberty power, so the macros are summed from the
+    # power check's own table of instances instead.
+    table = os.path.join(os.path.dirname(path), "power", "instances.tsv")
+    if not os.path.exists(table):
+        raise Missing(f"missing {table}")
+    total = 0.0
+    count = 0
+    with open(table) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            if row["cell"].startswith("fakeram7_"):
+                total += float(row["total_w"])
+                count += 1
+    if count != 20:
+        raise Missing(f"missing macros in {table}: {count} of 20")
+    return 1000.0 * total
+
+
 def window_power(path, window):
     report = read_report(path)
     if report["checks"].get("power", {}).get("status") != "pass":
@@ -291,14 +311,15 @@ def window_power(path, window):
     if abs(length - (end - start)) > 0.01 * (end - start):
         raise Missing(f"missing {window} window in {path}: {length:.1f} ns simulated, "
                       f"the bench's {window} window is {start:.1f} to {end:.1f} ns")
-    return power, power - macros - pads, length
+    cells = power - macros - pads
+    return cells + macro_liberty_power(path), cells, length
 
 
 def idle_power(arguments):
     busy_total, busy_cells, busy_length = window_power(arguments.busy, "busy")
     idle_total, idle_cells, idle_length = window_power(arguments.idle, "idle")
     share = idle_total / busy_cells
-    figure = (f"idle {idle_total:.3f} mW (cells {idle_cells:.3f}, macros {idle_total - idle_cells:.3f}, "
+    figure = (f"idle {idle_total:.3f} mW (cells {idle_cells:.3f}, macros' Liberty {idle_total - idle_cells:.3f}, "
               f"{idle_length:.0f} ns) over busy standard cells {busy_cells:.3f} mW ({busy_length:.0f} ns), "
               f"{100 * share:.1f}% (at most {100 * IDLE_SHARE:.0f}%)")
     return verdict("idle_power", figure, share <= IDLE_SHARE,
