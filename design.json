@@ -74,7 +74,8 @@
       "+test=apb_reset",
       "+test=apb",
       "+test=unusual",
-      "+test=core_reset +test_mode"
+      "+test=core_reset +test_mode",
+      "+test=reset_profile"
     ]
   },
   "spec": "doc/interface.rst",

@@ -774,6 +774,70 @@ requests around them in full.
     return case
 
 
+def case_formats():
+    case = Case('formats', 909, """
+Blocks read in both output formats, with the first read of each block, which
+fills the cache, in one format and later hits in the other. The first block is
+an LDR luminance block with endpoints 0 and 1 and every weight 32. Its red
+channel reads 1 as UNORM8 (endpoints expanded to 0x0080 and 0x0180) and
+129/65536 as FP16 (0x0000 and 0x0101), so a cache that kept endpoints expanded
+for the format of the fill would return 0 for the UNORM8 hit. It is read as
+FP16 first, then as UNORM8 after an invalidate. Random LDR and void-extent
+blocks follow under LDR, and HDR, mixed and void-extent blocks under HDR, each
+quad read in one format and then again in the other.
+""")
+    rng = case.rng
+
+    # endpoints 0 and 1 at weight 32
+    fields = {'width': 4, 'height': 4, 'dual': 0, 'weight_quant': 1, 'modes': [0],
+              'seed': 0, 'ccs': 0, 'colour_raw': [0, 1], 'weight_raw': [1] * 16,
+              'block_mode': None}
+    block = blockgen.encode_fields(fields)
+    unorm8 = astc.decode_texel(block, 0, False, 1, 1, 0)
+    fp16 = astc.decode_texel(block, 0, False, 1, 1, 1)
+    expect(unorm8 & 0xFF == 1, 'UNORM8 red of endpoints 0 and 1 at weight 32')
+    expect(fp16 & 0xFFFF == astc.unorm16_to_fp16(129), 'FP16 red of endpoints 0 and 1 at weight 32')
+    expect(((0x0101 * 32 + 32) >> 6) >> 8 == 0, 'the FP16-expanded endpoints would give 0 as UNORM8')
+    rounding = Texture(case, 150, 0, 2, 1)
+    rounding.fixed[(0, 0)] = (block, 'endpoints 0 and 1')
+    rounding.fixed[(1, 0)] = (blockgen.encode_void([0x1280, 0x34FF, 0x0080, 0xFFFF], False),
+                              'void extent')
+    for order in ((1, 0, 1), (0, 1, 0)):
+        for fmt in order:
+            rounding.quad(1, 1, fmt)
+            rounding.quad(3, 2, fmt)
+        case.invalidate()
+    case.drain()
+
+    # random LDR blocks, fill in one format and hit in the other
+    for footprint, ident in ((0, 151), (6, 152), (13, 153)):
+        texture = Texture(case, ident, footprint, 4, 2, mix=[('ldr', 0.8), ('void_ldr', 0.2)],
+                          origin=(0, 2 * (ident - 150)))
+        for _ in range(12):
+            u = rng.randrange(texture.width_texels)
+            v = rng.randrange(texture.height_texels)
+            fmt = rng.getrandbits(1)
+            texture.quad(u, v, fmt)
+            texture.quad(u, v, 1 - fmt)
+        case.drain()
+
+    # HDR profile: HDR channels give the error colour as UNORM8 only
+    case.profile(True)
+    for footprint, ident in ((2, 154), (10, 155)):
+        texture = Texture(case, ident, footprint, 4, 2, mix=EVERY_KIND, origin=(0, 2 * (ident - 150)))
+        for _ in range(12):
+            u = rng.randrange(texture.width_texels)
+            v = rng.randrange(texture.height_texels)
+            fmt = rng.getrandbits(1)
+            texture.quad(u, v, fmt)
+            texture.quad(u, v, 1 - fmt)
+            texture.quad(u, v, fmt)
+        case.drain()
+    case.profile(False)
+    case.drain()
+    return case
+
+
 def check_written(name):
     """Read a written case back and recompute its texels without the cache model.
 
@@ -831,7 +895,7 @@ def check_written(name):
 def main():
     builders = [case_workload, lambda: case_random('random1', 201, 14),
                 lambda: case_random('random2', 202, 15), case_seams, case_special, case_dr7,
-                case_reset_a, case_reset_b, case_unusual]
+                case_reset_a, case_reset_b, case_unusual, case_formats]
     for build in builders:
         case = build()
         case.write()
