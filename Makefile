@@ -147,7 +147,7 @@ bench:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function
 
 # Every step runs, and the last line counts them.
-CI_STEPS = bench place equiv equiv-place early check-floorplan reset-xcheck scan-shift
+CI_STEPS = bench review-faults place equiv equiv-place early check-floorplan reset-xcheck scan-shift
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
