@@ -5,6 +5,9 @@ The plan was reviewed against the block specification before design work.
 Each finding below was shown with a concrete failing case, and the plan was
 changed for it. Findings DR-12 to DR-17 came from reading the interface, the
 microarchitecture and the plan against each other and from the Murphi models.
+Findings DR-19 to DR-22 came from a second reading of the plan against the
+requirements after the first full pass. The design already held each of them,
+so they were closed by the directed tests named below.
 
 Testbench runs are named by their ``+test=`` value. Flow runs and checks are
 named by what they measure. A row is closed only when its covering run has
@@ -112,9 +115,12 @@ DR-15 medium   The interface has the L1 drop the     None in the block, which ca
                blocks it owes on a core reset. An    a stale block from an answer. The     misses outstanding at the
                L1 that delivers one after the        integration notes make it a rule      reset, and the message
                reset (its own reset late, or not     for the parent. The testbench's L1    model, where an L1 that
-               shared) answers the first new miss    must follow it.                       keeps its queue fails.
-               with the wrong block, which is then
-               cached under the new tag.
+               shared) answers the first new miss    must follow it, and a port check      keeps its queue fails.
+               with the wrong block, which is then   fails any block taken with no miss    ``test=reset_profile``: a
+               cached under the new tag.             request owed since the reset.         block owed at a four-clock
+                                                                                           reset, then a miss in the
+                                                                                           same entry. Fault
+                                                                                           ``l1_keeps_owed`` fails it.
 DR-16 low      The plan put banks 0 and 1 in the     Banks 0 and 1 face each other in the  Floorplan check (macro
                north row and also made each bank a   north row and banks 2 and 3 in the    orientation, keep-outs and
                column pair with a facing pair in     south; each column holds one role     pin sides) at both
@@ -136,6 +142,40 @@ DR-18 high     With the macros in bank order, every  The four columns hold the `
                reach all eight channels. A trial     one column and each column takes its
                global route put 26.3% of the die     own quarter of the fill data: 0.5%
                over capacity, 170% at worst.         over capacity, 106% at worst.
+DR-19 high     A core reset shorter than a ``pclk``  The core reports its reset to the APB ``test=reset_profile``: 24
+               period (``rst_n`` low for four        side for 31 clocks after the reset    core resets of one to six
+               clocks) fell between two ``pclk``     ends, so every core reset reaches     clocks at stepped ``pclk``
+               edges, so the APB side never saw it   ``pclk`` and the profile is sent      phases under HDR, each
+               and sent no profile. The core came    again. The core accepts no request    followed by an HDR probe.
+               back with its reset profile while     until it arrives (DR-22).             Fault
+               CTRL still read HDR.                                                        ``reset_state_not_held``
+                                                                                           fails it.
+DR-20 high     LDR endpoints expand differently by   The record holds each LDR endpoint as ``test=unusual``, whose
+               output format (``{e, e}`` for FP16,   ``{e, e}`` whatever the fill's        second case, formats, fills
+               ``{e, 80}`` for UNORM8), but the      format, and the lanes expand it for   that block as FP16 and hits
+               format is a request field outside the the format of the request being       it as UNORM8, then the
+               tag. A cache that kept endpoints      served. The reference model decodes   reverse, and reads random
+               expanded for the filling request's    the same way.                         blocks in both orders under
+               format gave 0 instead of 1 for a                                            both profiles. Fault
+               UNORM8 hit at weight 32 between                                             ``endpoints_expanded_once``
+               endpoints 0 and 1.                                                          fails the case.
+DR-21 medium   A marked request carried only the     Each queue entry carries the profile  ``test=reset_profile``: two
+               mark. With a request waiting at       value of its mark, and lookup applies changes taken while a miss
+               lookup for a slow miss, a change to   that value. A later change marks only is held back, in both
+               HDR marked the next request, and a    a later request.                      directions, and three
+               change back to LDR arrived before                                           changes with no request
+               that request was looked up. Lookup                                          between. Fault
+               applied the latest value, LDR, and                                          ``mark_without_value``
+               the HDR blocks of a request accepted                                        fails it.
+               under HDR gave the error colour.
+DR-22 high     After a core reset the core took      The core starts with no profile and   ``test=reset_profile``: HDR
+               requests at once, under its reset     holds ``req_ready`` low until the     probes held from the first
+               profile, while the APB side was still profile arrives. With both sides in   cycle after short and long
+               seeing the release and sending the    reset it waits for the APB reset to   core resets, and after both
+               profile back, for about 20 to 30      end and then receives LDR.            resets with the APB side
+               clocks. Those requests decoded HDR                                          released 1 us later. Fault
+               blocks to the error colour.                                                 ``ready_before_profile``
+                                                                                           fails it.
 ===== ======== ===================================== ===================================== ===========================
 
 Results of the model runs are given in Murphi models of the cache rules.
@@ -147,3 +187,8 @@ macro inputs is runs 10 and 13, the four-state reset check runs in CI
 (``make reset-xcheck``), and the floorplan check holds the pin-side rule at
 the base outline in CI. The floorplan check has not yet been run on the
 narrow outline, so DR-11 is covered at the base outline only.
+
+Each fault named in the table is the finding's hazard, put into a copy of the
+RTL or, for DR-15, into the testbench's L1. ``make review-faults`` runs the
+covering testbench run on each copy and passes only when that run fails with
+the expected message. It runs in CI.

@@ -46,7 +46,9 @@ A core reset empties the request queue and drops the quads in progress, so
 requests accepted before it return no texels. The texture unit must share
 ``rst_n`` or drop the quads it still expects. After a core reset
 ``req_ready`` stays low until the APB side has sent the profile again, which
-takes a few ``pclk`` cycles.
+took 60 to 70 clocks after the end of the reset in the testbench run
+``reset_profile``. The texture unit must not count on requests being taken
+earlier.
 
 Clocks and resets
 -----------------
@@ -63,8 +65,11 @@ Pin         The parent supplies
 Each reset is synchronized inside the block by two plain flops and reaches
 the registers synchronously, so the clock of the domain must run while its
 reset is low. We ask the parent to hold each reset low for at least four
-rising edges of its running clock. Either reset may be applied alone. The
-effect of each is given in the interface, section Resets alone.
+rising edges of its running clock. A shorter pulse that one rising edge
+samples low is still a whole reset, and the APB side sees it and sends the
+profile again, but a pulse between two edges is missed. Either reset may be
+applied alone. The effect of each is given in the interface, section Resets
+alone.
 
 In scan shift both clocks are driven at 10 ns.
 

@@ -28,9 +28,16 @@ scan_out    out   [15:0] scan chain outputs
 
 Both resets are synchronized inside the block by two flip-flops. A reset
 takes effect within two rising edges of its running clock and ends two edges
-after the pin rises. In this note "the core is in reset" means the
+after the pin rises, whatever its length, so a pulse that one edge samples
+low is a whole reset. In this note "the core is in reset" means the
 synchronized ``rst_n`` is asserted, and likewise for the APB side. With
 ``test_mode`` at 1 the synchronizers are bypassed and the pins act directly.
+
+The stream ports are driven by flip-flops, which take their reset values at
+the first edge at which the reset takes effect. A transfer completed at that
+edge or earlier after the pin falls is dropped with the rest of the core's
+state. From the next edge until the reset ends no stream port completes a
+transfer.
 
 The scan ports are stitched after placement. In the RTL ``scan_out`` is
 driven low and ``scan_in`` is not read.
@@ -106,9 +113,12 @@ The L1 returns exactly one block for each miss request, in the order of the
 miss requests. At most four miss requests are outstanding (sent and not yet
 answered by a block), and the four-entry block FIFO always has room for
 them, so ``blk_ready`` is low only during a core reset. The block stream
-carries nothing else. The L1 is in the ``clk`` domain and is reset by the
-same ``rst_n``: blocks owed for miss requests sent before a core reset are
-not delivered.
+carries nothing else. Blocks carry no identifier and are matched to miss
+requests by order alone. The L1 is in the ``clk`` domain and is reset by the
+same ``rst_n``, and it must drop every block owed for a miss request taken
+before or during a core reset. A block delivered after the reset would be
+stored under the tag of the next miss request, and every later block would
+be one off.
 
 Miss requests are sent in request order, then pass order, then slot order
 within a pass. A slot whose block is already in the cache and valid is never
@@ -178,6 +188,12 @@ Endpoint channel c (R, G, B, A) of endpoint e of partition p lies at bit
 void-extent block holds its colour in both endpoints of partition 0, as
 UNORM16 (LDR) or FP16 (HDR). Unused endpoints are zero.
 
+The record does not depend on the output format. LDR endpoints are kept as
+``{e, e}`` whichever request filled the block, and the lanes expand each one
+for the format of the request being served (section Texel values), so a
+block filled by an FP16 request and hit by a UNORM8 one gives the same
+texels as the other way round.
+
 Weight i, in the ASTC weight order (plane index fastest), holds the
 unquantized value 0 to 64 in bits [7i+6:7i]. Unused weights are zero.
 
@@ -233,10 +249,22 @@ change always clears the cache, even if the profile value is unchanged.
 Events that arrive with no request following are held and combined, and a
 later profile value replaces an earlier one.
 
+A marked request carries the profile value that reached the core before it
+was accepted, and lookup applies that value. A request is therefore decoded
+under the last profile that reached the core before it was accepted, even
+when a later change arrives while it still waits in the queue behind a miss.
+
 Profile after a core reset. The core starts with no profile, and holds
-``req_ready`` low until the APB side has sent one. The APB side sends the
+``req_ready`` low until the APB side has sent one, so no request is accepted
+under a profile that software did not program. The APB side sends the
 profile each time either side leaves reset, so a core reset alone keeps the
-programmed profile, and an APB reset alone returns the profile to LDR.
+programmed profile, and an APB reset alone returns the profile to LDR. When
+both sides are in reset, the core waits until the APB reset ends and then
+receives LDR. The core reports its reset to the APB side for 31 clocks after
+the reset ends, longer than two ``pclk`` periods, so the APB side sees a core
+reset of any length and sends the profile again. The first request after a
+core reset is accepted some 60 to 70 clocks after the reset ends (measured in
+the testbench run ``reset_profile``).
 
 Hit latency. With ``tex_ready`` high and no earlier request in progress, a
 request accepted at edge E0 whose blocks all hit in one pass gives its first

@@ -107,8 +107,16 @@ Resets and modes
 * No scan flop has an asynchronous reset. All registers reset synchronously
   from the synchronizer's output, which is why the root gates open in reset.
 * In a core reset ``req_ready``, ``blk_ready``, ``blk_miss_valid`` and
-  ``tex_valid`` are low. The effect of each reset alone is given in the
-  interface, section Resets alone.
+  ``tex_valid`` are low from the edge at which the reset takes effect. A
+  transfer completed at that edge or before it is dropped with the core's
+  state. The effect of each reset alone is given in the interface, section
+  Resets alone.
+* The core's reset state crosses to ``pclk`` stretched to 31 clocks after the
+  reset ends, so that the APB side sees a reset of any length and sends the
+  profile again (DR-19). After a core reset ``req_ready`` stays low until
+  that profile has arrived (DR-22).
+* The L1 shares ``rst_n`` and drops the blocks it owes on a core reset, since
+  blocks are matched to miss requests by order alone (DR-15).
 * Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
   ``test_mode`` are 1 and both clocks run at 10 ns.
 
@@ -357,7 +365,9 @@ Writing them forced these decisions, which the RTL follows:
   next request stays at the queue head and no speculative read is ever
   compared.
 * The cache clear and the profile of a marked request are applied at the
-  first address load of its first pass that is not squashed. They are never
+  first address load of its first pass that is not squashed. The profile
+  value travels in the request's queue entry, so a later change cannot
+  overtake it (DR-21). They are never
   applied at a load that a miss cancels, because the older request's fills
   would then land after the clear.
 * Misses leave one a clock from the miss register in slot order, and records
