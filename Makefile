@@ -18,7 +18,7 @@ FLOW_COMMON = flow/config.tcl flow/libraries.tcl flow/checks.tcl flow/report.tcl
 FLOW_CORNERS = flow/config.tcl flow/corners.tcl flow/checks.tcl flow/report.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish gds image route-image early equiv equiv-place check-floorplan bench signoff own-checks model ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish gds handoff image route-image early equiv equiv-place check-floorplan bench signoff own-checks model ci clean FORCE
 
 all: gds
 
@@ -99,6 +99,44 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $< $@ $(GDS_LEFS) -- $(GDS_CELLS)
 gds: $(LAYOUT_DIR)/final.gds
 
+# HAND-OFF VIEWS
+# The timing views come from a copy of the functional SDC without its
+# driving cells, whose delay would otherwise enter every arc. Each corner is
+# written in a session of its own.
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_SDC = $(HANDOFF_WORK)/$(TOP)_views.sdc
+DROP_DRIVERS = sed -e /^set_driving_cell/d
+HANDOFF_ENV = LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SDC=$(HANDOFF_SDC)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+
+$(HANDOFF_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	$(DROP_DRIVERS) $< > $@
+	@! grep -n set_driving_cell $@
+
+$(eval $(call stamp,handoff,$(LAYOUT_DIR)/final.def flow/config.tcl flow/libraries.tcl flow/handoff.tcl,$(PNR_RUN)))
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(STAMPS)/handoff.hash
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(HANDOFF_ENV) $(PNR_RUN) -log $(HANDOFF_WORK)/handoff.log flow/handoff.tcl > /dev/null
+
+$(eval $(call stamp,handoff_timing,$(LAYOUT_DIR)/final.def $(HANDOFF_SDC) $(FLOW_COMMON) flow/handoff_timing.tcl,$(PNR_RUN) $(DROP_DRIVERS)))
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(STAMPS)/handoff_timing.hash
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(HANDOFF_ENV) CORNER=$* $(PNR_RUN) -log $(HANDOFF_WORK)/handoff_$*.log flow/handoff_timing.tcl > /dev/null
+
+$(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS)
+
 # PICTURE
 image: $(LAYOUT_DIR)/place.png
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/image.tcl
@@ -139,6 +177,7 @@ signoff: $(LAYOUT_DIR)/final.gds $(NETLIST)
 own-checks:
 	$(MAKE) --no-print-directory power-windows
 	$(MAKE) --no-print-directory reset-xcheck
+	$(MAKE) --no-print-directory reset-xcheck-routed
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) --no-print-directory targets
 

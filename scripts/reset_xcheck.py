@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: reset_xcheck.py prepare|judge rtl|netlist|broken-gate FOLDER [NETLIST]"""
+"""usage: reset_xcheck.py prepare|judge rtl|netlist|routed|broken-gate FOLDER [NETLIST]"""
 
 import json
 import os
@@ -13,7 +13,7 @@ KIT_MODELS = ['asap7sc7p5t_AO_RVT_TT_201020.v', 'asap7sc7p5t_INVBUF_RVT_TT_20102
 PHYSICAL_CELLS = ['TAPCELL', 'FILLERxp5', 'FILLER', 'DECAPx1', 'DECAPx2', 'DECAPx4', 'DECAPx6',
                   'DECAPx10']
 MACRO_MODELS = ['tb/models/fakeram7_64x256.v', 'tb/models/fakeram7_64x28.v']
-MODES = ('rtl', 'netlist', 'broken-gate')
+MODES = ('rtl', 'netlist', 'routed', 'broken-gate')
 
 
 # KIT CELL MODELS
@@ -90,10 +90,10 @@ def prepare(mode, folder, netlist):
     prelude = os.path.join(folder, 'prelude.sv')
     with open(prelude, 'w') as out:
         out.write('`timescale 1ns/1ps\n')
-        if mode != 'netlist':
+        if mode in ('rtl', 'broken-gate'):
             out.write('`define XCHECK_INTERNAL\n')
 
-    if mode == 'netlist':
+    if mode in ('netlist', 'routed'):
         if not os.path.exists(netlist):
             raise SystemExit('no netlist at {}'.format(netlist))
         design = [os.path.abspath(netlist)]

@@ -5,7 +5,7 @@ SCAN_NETLIST ?= $(LAYOUT_DIR)/place.v
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 SCAN_CUT_CHAIN = 5
 
-.PHONY: verify-checks reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-broken \
+.PHONY: verify-checks reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-routed reset-xcheck-broken \
         scan-shift scan-shift-chains scan-shift-cut
 
 # $(call verify_sim,TOP,FOLDER) runs FOLDER/files.f in the four-state
@@ -18,8 +18,11 @@ endef
 verify-checks: reset-xcheck scan-shift
 
 # RESET CHECK
-# The RTL and the synthesized netlist must pass. The copy whose output-stage
-# gate lost the reset must fail, which shows that the check can fail.
+# The RTL and the synthesized netlist must pass, and so must the routed one in
+# make signoff. The copy whose output-stage gate lost the reset must fail,
+# which shows that the check can fail.
+ROUTED_NETLIST ?= $(LAYOUT_DIR)/final.v
+
 reset-xcheck: reset-xcheck-rtl reset-xcheck-broken reset-xcheck-netlist
 
 reset-xcheck-rtl:
@@ -36,6 +39,11 @@ reset-xcheck-netlist: $(NETLIST)
 	python3 scripts/reset_xcheck.py prepare netlist $(VERIFY_DIR)/xcheck/netlist $(NETLIST)
 	$(call verify_sim,reset_xcheck_tb,$(VERIFY_DIR)/xcheck/netlist)
 	python3 scripts/reset_xcheck.py judge netlist $(VERIFY_DIR)/xcheck/netlist
+
+reset-xcheck-routed: $(ROUTED_NETLIST)
+	python3 scripts/reset_xcheck.py prepare routed $(VERIFY_DIR)/xcheck/routed $(ROUTED_NETLIST)
+	$(call verify_sim,reset_xcheck_tb,$(VERIFY_DIR)/xcheck/routed)
+	python3 scripts/reset_xcheck.py judge routed $(VERIFY_DIR)/xcheck/routed
 
 # SCAN SHIFT
 # Every chain of the placed netlist shifts a random pattern. A copy with one
