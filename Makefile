@@ -9,9 +9,31 @@ SDC_FUNC = constraints/keflavik_txd_func.sdc
 SDC_SHIFT = constraints/keflavik_txd_shift.sdc
 SIGNOFF = signoff/keflavik_txd.toml
 
+# REVISIONS
+# REVISION=narrow builds the narrow outline in a folder of its own, from the
+# netlist and floorplan DEF of the base revision, which a make of the base
+# folder keeps current.
+REVISION ?= base
+ifeq ($(REVISION),narrow)
+BUILD ?= build/narrow
+BASE_BUILD ?= build/flow
+ifeq ($(abspath $(BUILD)),$(abspath $(BASE_BUILD)))
+$(error the narrow revision needs a folder apart from the base one in $(BASE_BUILD))
+endif
+BASE_DEF = $(BASE_BUILD)/layout/floorplan.def
+NETLIST_BUILD = $(BASE_BUILD)
+FLOORPLAN_SCRIPT = flow/floorplan_narrow.tcl
+SIGNOFF_VARS = -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR)
+START_UTILIZATION = 0.48
+else ifeq ($(REVISION),base)
 BUILD ?= build/flow
+NETLIST_BUILD = $(BUILD)
+FLOORPLAN_SCRIPT = flow/floorplan.tcl
+else
+$(error REVISION is base or narrow, not $(REVISION))
+endif
 STAMPS = $(BUILD)/stamps
-SYNTH_DIR = $(BUILD)/synth
+SYNTH_DIR = $(NETLIST_BUILD)/synth
 LAYOUT_DIR = $(BUILD)/layout
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 FLOW_COMMON = flow/config.tcl flow/libraries.tcl flow/checks.tcl flow/report.tcl
@@ -32,22 +54,28 @@ $(STAMPS)/$(1).hash: $(2) FORCE
 endef
 
 # SYNTHESIS
+ifeq ($(REVISION),narrow)
+$(NETLIST) $(BASE_DEF) &: FORCE
+	$(MAKE) --no-print-directory REVISION=base BUILD=$(BASE_BUILD) floorplan
+else
 $(eval $(call stamp,synth,design.json $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(SYNTH_RUN)))
 $(NETLIST): $(STAMPS)/synth.hash
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR) $(SDC_FUNC) $(TOP) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log || true
+endif
 synth: $(NETLIST)
 
 # FLOORPLAN, GRID AND SCAN FLOPS
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
-$(eval $(call stamp,floorplan,$(NETLIST) $(SDC_FUNC) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl,$(PNR_RUN)))
+LAYOUT_ENV = REVISION=$(REVISION) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+  $(if $(BASE_DEF),BASE_DEF=$(BASE_DEF))
+$(eval $(call stamp,floorplan,$(NETLIST) $(SDC_FUNC) $(FLOW_COMMON) $(FLOORPLAN_SCRIPT) $(BASE_DEF) flow/pdn.tcl flow/scan_replace.tcl,$(PNR_RUN)))
 $(LAYOUT_DIR)/scan.odb: $(STAMPS)/floorplan.hash
 	@mkdir -p $(LAYOUT_DIR)
-	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/floorplan.log $(FLOORPLAN_SCRIPT) > /dev/null
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/pdn.log flow/pdn.tcl > /dev/null
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/scan_replace.log flow/scan_replace.tcl > /dev/null
-	@grep -E '^(Standard|Core|Die|Utilization|Swapped)' $(LAYOUT_DIR)/floorplan.log $(LAYOUT_DIR)/scan_replace.log
+	@grep -E '^(Standard|Core|Die|Utilization|Pin|Swapped)' $(LAYOUT_DIR)/floorplan.log $(LAYOUT_DIR)/scan_replace.log
 floorplan: $(LAYOUT_DIR)/scan.odb
 
 # PLACEMENT
@@ -148,10 +176,10 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/final.def flow/route_image.tcl
 
 # CHECKS
 early: $(LAYOUT_DIR)/place.def
-	signoff run $(SIGNOFF) -j $(THREADS) --early $< --out $(BUILD)/early
+	signoff run $(SIGNOFF) $(SIGNOFF_VARS) -j $(THREADS) --early $< --out $(BUILD)/early
 
 check-floorplan: $(LAYOUT_DIR)/place.def
-	LAYOUT_DIR=$(LAYOUT_DIR) DEF=$< openroad -threads $(THREADS) -no_init -exit scripts/check_floorplan.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) DEF=$< BASE_DEF=$(BASE_DEF) openroad -threads $(THREADS) -no_init -exit scripts/check_floorplan.tcl
 
 # EQUIVALENCE
 EQUIV_DIR = $(BUILD)/equiv
@@ -171,7 +199,7 @@ equiv-place: $(LAYOUT_DIR)/place.def
 # SIGN-OFF
 # The whole sign-off of the routed layout, then the project's own checks.
 signoff: $(LAYOUT_DIR)/final.gds $(NETLIST)
-	signoff run $(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff
+	signoff run $(SIGNOFF) $(SIGNOFF_VARS) -j $(THREADS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory own-checks
 
 own-checks:
@@ -185,8 +213,12 @@ own-checks:
 bench:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function
 
+# The narrow revision through placement, judged against the base floorplan.
+narrow-floorplan:
+	$(MAKE) --no-print-directory REVISION=narrow check-floorplan
+
 # Every step runs, and the last line counts them.
-CI_STEPS = bench review-faults place equiv equiv-place early check-floorplan reset-xcheck scan-shift
+CI_STEPS = bench review-faults place equiv equiv-place early check-floorplan narrow-floorplan reset-xcheck scan-shift
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -185,8 +185,8 @@ Every testbench run named above passed in the function checks at commit
 runs 7 and 9, hold at FF after the tree with the count of delay cells at the
 macro inputs is runs 10 and 13, the four-state reset check runs in CI
 (``make reset-xcheck``), and the floorplan check holds the pin-side rule at
-the base outline in CI. The floorplan check has not yet been run on the
-narrow outline, so DR-11 is covered at the base outline only.
+the base outline in CI, and at the narrow outline too since run 18, whose
+record shows it failing on a moved north pin and on APB pins out of order.
 
 Each fault named in the table is the finding's hazard, put into a copy of the
 RTL or, for DR-15, into the testbench's L1. ``make review-faults`` runs the

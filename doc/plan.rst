@@ -195,10 +195,12 @@ Cell area :math:`A_{cells}`     9,789 um2         8,478.4 um2 (synthesis,
 Core, base                      311.6 x 155.8 um  311.634 x 145.800 um
 Die, base                       315.9 x 160.1 um  313.794 x 147.960 um
                                                   (46,429 um2)
-Core, narrow                    292.6 x 155.8 um  (from the narrow script)
-Die, narrow                     297.0 x 160.1 um  294.966 x 147.960 um
+Core, narrow                    292.6 x 155.8 um  292.788 x 145.800 um
+                                                  (run 18)
+Die, narrow                     297.0 x 160.1 um  294.948 x 147.960 um
+                                                  (run 18)
 Utilization, base               42.0%             42.0%
-Utilization, narrow             48.1%             about 48.6%
+Utilization, narrow             48.1%             48.6% (run 18)
 =============================== ================= ==========================
 
 The run 13 outline comes from the flow's floorplan stage: the macro rows fix
@@ -211,11 +213,12 @@ commit e04c293, and this base outline is the one that the limits can take.
 Were the outline free to follow the cell area, the narrow figure would move
 little: 8,000 um2 would give 49.0% and 12,000 um2 47.5%. It cannot shrink
 without bound, though. The eight 64x256 macros of a row take 266 um, and we
-keep each of the four pin channels at least 6.5 um wide in the narrow row, so
-the base die must be at least :math:`(266 + 4 \times 6.5 + 2.16)/0.94 =
-312.9` um wide. Run 13's base die is 313.794 um wide, so the narrow channels
-come out near this floor, and the narrow floorplan script reports their exact
-width. A smaller cell area keeps the outline at this floor and lowers both
+keep each of the four pin channels at least 6.5 um wide in the narrow row,
+with the base revision's least gap of 0.216 um between neighbouring pairs, so
+the base die must be at least :math:`(266 + 4 \times 6.5 + 3 \times 0.216 +
+2.16)/0.94 = 313.6` um wide. Run 13's base die is 313.794 um wide, so the
+narrow channels come out at this floor: 6.534 um in run 18, where the narrow
+floorplan script stops below 6.5 um. A smaller cell area keeps the outline at this floor and lowers both
 utilizations, so the 42% start then needs a narrower channel or another
 aspect ratio.
 

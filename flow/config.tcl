@@ -19,6 +19,8 @@ set min_band 40.0               ;# central band between the macro rows, at least
 set tag_gap 2.0                 ;# tag macro below or above its data macros
 set pin_share 0.88              ;# north and south pins within this share of the edge, from the west
 set narrow_share 0.94           ;# width of the narrow outline over the base one
+set narrow_utilization 0.48     ;# starting utilization that the narrow outline gives, about
+set narrow_channel_width 6.5    ;# narrow pin channels, at least, which the closed-up pairs leave
 set edge_pin_layer M5
 set side_pin_layer M4
 
@@ -52,6 +54,12 @@ set eco_hold_margin 10          ;# ps, on extracted wires, for the sign-off's ow
 # some room for pin access, and M4 to M7 give every track to the buses across
 # the band.
 set layer_adjustments {M2 0.10 M3 0.10 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+# The narrow revision's 6.5 um pin channels carry each column's 256 write-data
+# trunks and 512 read lines, which fill their M3 at the mouths. No cell pin
+# there needs the M3 share, so that revision gives the router all of M3, in the
+# band too, since the share holds for the whole die.
+set narrow_layer_adjustments {M2 0.10 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "narrow"} { set layer_adjustments $narrow_layer_adjustments }
 set congestion_iterations 100   ;# a fixed count, which also keeps the router from ending early
 set overflow_allowance 0        ;# tracks over all layers that may go on to detailed routing
 set detail_route_minutes 25     ;# bound on each detailed route

@@ -101,15 +101,18 @@ puts [format "Utilization %.1f%% of the core less macros" \
     [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 
 # MACRO ROWS
-# The four facing pairs of each row close up side by side across the core, so
-# the pin channels take all the width that the narrower core leaves them.
+# The four facing pairs of each row close up across the core, with the base
+# revision's least gap between neighbouring pairs, so the pin channels take
+# the rest of the width that the narrower core leaves them.
 set data_master [[ord::get_db] findMaster fakeram7_64x256]
 set macro_width [expr {double([$data_master getWidth]) / $dbu}]
-set pair_width [expr {floor($core_width / 4 * 1000) / 1000}]
-set channel_width [expr {$pair_width - 2 * $macro_width}]
-puts [format "Pin channels %.3f um" $channel_width]
-if {$channel_width < 6.5} {
-    puts [format "Pin channels of %.3f um are under the 6.5 um minimum, so the base die is too narrow" $channel_width]
+set channel_width [expr {floor((($core_width - 3 * $pair_gap) / 4 - 2 * $macro_width) * 1000) / 1000}]
+set pair_width [expr {2 * $macro_width + $channel_width}]
+set gap [expr {($core_width - 4 * $pair_width) / 3}]
+puts [format "Pin channels %.3f um, pairs %.3f um apart" $channel_width $gap]
+if {$channel_width < $narrow_channel_width} {
+    error [format "pin channels of %.3f um are under %.1f um, so the base die is too narrow" \
+        $channel_width $narrow_channel_width]
 }
 set orientation {N R0 FN MY S R180 FS MX}
 set tags {}
@@ -133,7 +136,7 @@ foreach y [array names row] {
     foreach entry $order {
         set name [lindex $entry 1]
         set pair [expr {$index / 2}]
-        set x [expr {$pair == 3 ? $core_x1 - $pair_width : $core_x0 + $pair * $pair_width}]
+        set x [expr {$pair == 3 ? $core_x1 - $pair_width : round(($core_x0 + $pair * ($pair_width + $gap)) * 1000) / 1000.0}]
         if {$index % 2} { set x [expr {$x + $macro_width + $channel_width}] }
         place_macro -macro_name $name -location [list $x $y] \
             -orientation [dict get $orientation [lindex $base_macro($name) 3]] -exact

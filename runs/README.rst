@@ -19,6 +19,7 @@ Run Stage                   WNS (ps)  TNS (ps) Hold (ps) Overflow DRC   Cell are
 10  clock tree and repair   +21.2     0.0      +6.1      n/a      n/a   9,827.3
 11  route and fill          +38.1     0.0      -4.9      0        0     10,065.2
 13  ECO after route         +27.2     0.0      +10.3     0        0     10,656.3
+18  narrow revision, fill   +31.7     0.0      +10.2     0        0     10,609.9
 === ======================= ========= ======== ========= ======== ===== ==========
 
 === ======================= ====================================================
@@ -37,6 +38,8 @@ Run Check                   Result
 15  M5 straps at 5.4 um     IR drop 1.96% (from 3.43%), ``power`` and ``ir`` only
 16  ``make signoff``, clean SIGNOFF PASS, 28 checks; own checks pass, idle power
     checkout                10.6% after its macro count was fixed
+18  narrow revision         routed closed at 48.6%, all of M3 to the router;
+                            placement, routing, electrical and slack pass
 === ======================= ====================================================
 
 Run 1's slack is synthesis's own layout estimate, and its cell area is the
@@ -75,6 +78,9 @@ Records:
   under the limit.
 * ``16_clean_signoff.rst``: ``make signoff`` from a clean checkout, the whole
   sign-off and the project's own checks.
+* ``18_narrow_revision.rst``: the narrow revision from the same checkout, the
+  pair gaps and the M3 share at its channel mouths, and its floorplan and
+  sign-off checks.
 
 ``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
 role), drawn by

@@ -15,6 +15,44 @@ proc fail {text} {
 proc pass {text} { puts "ok   $text" }
 proc um {value} { expr {double($value) / 1000.0} }
 
+# BASE REFERENCE
+# Given the base revision's floorplan DEF, the layout is judged as the narrow
+# revision: its die, pins and macro order against the base ones.
+set narrow [expr {[info exists ::env(BASE_DEF)] && $::env(BASE_DEF) ne ""}]
+if {$narrow} {
+    set def_file [open $::env(BASE_DEF)]
+    set def_units 0
+    set section ""
+    set pin_text ""
+    while {[gets $def_file line] >= 0} {
+        regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
+        regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> base_x0 base_y0 base_x1 base_y1
+        if {[regexp {^(COMPONENTS|PINS) } $line -> section]} continue
+        if {[string match "END *" $line]} { set section "" }
+        if {$section eq "PINS"} { append pin_text " " $line }
+        if {$section eq "COMPONENTS" && [regexp \
+            {^\s*-\s+(\S+)\s+fakeram\S+\s+\+\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
+            $line -> name x y orient]} {
+            set base_macro($name) [list $x $y $orient]
+        }
+    }
+    close $def_file
+    if {$def_units != 1000 || ![info exists base_x1] || $base_x0 != 0 || $base_y0 != 0} {
+        error "$::env(BASE_DEF) has no die at the origin in nanometres"
+    }
+    set point {\( (-?\d+) (-?\d+) \)}
+    foreach record [split $pin_text ";"] {
+        if {![regexp {^\s*-\s+(\S+)} $record -> name]} continue
+        if {![regexp "\\+ LAYER (\\S+) $point $point" $record -> layer x0 y0 x1 y1]
+            || ![regexp "\\+ (?:FIXED|PLACED) $point N" $record -> x y]} {
+            error "base pin $name has no shape or is not placed upright"
+        }
+        set base_pin($name) [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+    if {[array size base_pin] == 0 || [array size base_macro] != 20} { error "$::env(BASE_DEF) lacks pins or macros" }
+    puts [format "Judged as the narrow revision of a base die %.3f x %.3f um" [um $base_x1] [um $base_y1]]
+}
+
 # PLACED DESIGN
 read_def $::env(DEF)
 set block [ord::get_db_block]
@@ -72,12 +110,27 @@ while {[gets $def_file line] >= 0} {
 }
 close $def_file
 set start [expr {$start_cells / ($core - $macros)}]
-if {abs($start - $utilization) > 0.01} {
-    fail [format "starting utilization %.3f, not %.2f" $start $utilization]
+set wanted_start [expr {$narrow ? $narrow_utilization : $utilization}]
+if {abs($start - $wanted_start) > 0.01} {
+    fail [format "starting utilization %.3f, not %.2f" $start $wanted_start]
 } else {
     pass [format "starting utilization %.3f" $start]
 }
-if {$width / $height < 0.9 * $aspect || $width / $height > 1.15 * $aspect} {
+
+# OUTLINE
+# The narrow die is the base one less the eastern strip, to a whole site.
+if {$narrow} {
+    set wanted_x1 [expr {$narrow_share * $base_x1}]
+    if {[$die xMin] != 0 || [$die yMin] != 0 || [$die yMax] != $base_y1} {
+        fail [format "die %.3f x %.3f um does not keep the base height of %.3f um" \
+            [um [$die dx]] [um [$die dy]] [um $base_y1]]
+    } elseif {[$die xMax] > $wanted_x1 || [$die xMax] <= $wanted_x1 - 54} {
+        fail [format "die is %.3f um wide, not %.2f of the base %.3f um" [um [$die xMax]] $narrow_share [um $base_x1]]
+    } else {
+        pass [format "die %.3f x %.3f um, %.4f of the base width" [um [$die dx]] [um [$die dy]] \
+            [expr {double([$die xMax]) / $base_x1}]]
+    }
+} elseif {$width / $height < 0.9 * $aspect || $width / $height > 1.15 * $aspect} {
     fail [format "core %.1f x %.1f um is not about %.1f times as wide as tall" $width $height $aspect]
 } else {
     pass [format "core %.1f x %.1f um" $width $height]
@@ -135,13 +188,37 @@ foreach {row west_orient east_orient} [list north_data MY R0 south_data R180 MX]
         lassign $west - west_is west_name west_box
         lassign $east - east_is east_name east_box
         set channel [um [expr {[$east_box xMin] - [$west_box xMax]}]]
+        if {$narrow} {
+            set wrong_channel [expr {$channel < $narrow_channel_width || $channel > $narrow_channel_width + 0.5}]
+        } else {
+            set wrong_channel [expr {abs($channel - $channel_width) > 0.5}]
+        }
         if {$west_is ne $west_orient || $east_is ne $east_orient} {
             fail "pair $west_name $east_name is $west_is $east_is, not $west_orient $east_orient"
-        } elseif {abs($channel - $channel_width) > 0.5} {
+        } elseif {$wrong_channel} {
             fail "channel between $west_name and $east_name is $channel um"
         } else {
             # Channels are keep-outs too.
             lappend keepouts [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax] "channel of $west_name"]
+        }
+    }
+    # Pairs back to back need the gap that the router accepts between their obstructions.
+    foreach {west east} [lrange $sorted 1 end-1] {
+        set gap [um [expr {[[lindex $east 3] xMin] - [[lindex $west 3] xMax]}]]
+        if {$gap < $pair_gap - 0.0005} { fail "pairs at [lindex $west 2] and [lindex $east 2] stand $gap um apart" }
+    }
+    # The narrow revision keeps each macro's row, orientation and order.
+    if {$narrow} {
+        set base_order [lsort -integer -index 0 [lmap entry $sorted {
+            set name [lindex $entry 2]
+            if {![info exists base_macro($name)]} { fail "macro $name is not in the base floorplan"; continue }
+            lassign $base_macro($name) x y orient
+            if {[[lindex $entry 3] yMin] != $y} { fail "macro $name left its base row" }
+            if {[dict get {N R0 FN MY S R180 FS MX} $orient] ne [lindex $entry 1]} { fail "macro $name is not turned as in the base" }
+            list $x $name
+        }]]
+        if {[lmap entry $base_order { lindex $entry 1 }] ne [lmap entry $sorted { lindex $entry 2 }]} {
+            fail "$row is not in its base order"
         }
     }
 }
@@ -168,8 +245,13 @@ if {$intruders} { fail "$intruders cells in macro halos or channels" } else { pa
 # narrow outline's edge; east and west pins within the band; layers as planned.
 set band_y0 [expr {[$core_box yMin] + 46800}]
 set band_y1 [expr {[$core_box yMax] - 46800}]
-set base_limit [expr {$pin_share * $die_width}]
-set narrow_limit [expr {0.94 * $narrow_share * $die_width}]
+if {$narrow} {
+    set base_limit [expr {$pin_share * [um $base_x1]}]
+    set narrow_limit [expr {$narrow_share * $die_width}]
+} else {
+    set base_limit [expr {$pin_share * $die_width}]
+    set narrow_limit [expr {$narrow_share * $narrow_share * $die_width}]
+}
 set misplaced 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -208,6 +290,45 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {$misplaced} { fail "$misplaced pins misplaced" } else { pass "pin sides and layers" }
+
+# PINS AGAINST THE BASE
+# North, south and west pins keep their base boxes, and the APB pins their
+# heights and order on the new east edge.
+if {$narrow} {
+    set moved 0
+    set apb_order {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        if {![info exists base_pin($name)]} { fail "pin $name is not in the base floorplan"; incr moved; continue }
+        lassign $base_pin($name) base_layer x0 y0 x1 y1
+        set box [$bterm getBBox]
+        set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+        if {[string match apb_* $name]} {
+            set shift [expr {[$die xMax] - $base_x1}]
+            lappend apb_order [list [$box yMin] $name]
+        } else {
+            set shift 0
+        }
+        if {$layer ne $base_layer || [$box xMin] != $x0 + $shift || [$box xMax] != $x1 + $shift
+            || [$box yMin] != $y0 || [$box yMax] != $y1} {
+            if {$moved < 5} {
+                fail [format "pin %s at (%.3f %.3f) on %s, base (%.3f %.3f) on %s" $name \
+                    [um [$box xMin]] [um [$box yMin]] $layer [um [expr {$x0 + $shift}]] [um $y0] $base_layer]
+            }
+            incr moved
+        }
+    }
+    set base_apb [lsort -integer -index 0 [lmap name [array names base_pin apb_*] { list [lindex $base_pin($name) 2] $name }]]
+    set now_apb [lsort -integer -index 0 $apb_order]
+    if {[lmap entry $now_apb { lindex $entry 1 }] ne [lmap entry $base_apb { lindex $entry 1 }]} {
+        fail "APB pins are not in their base order on the east edge"
+    } elseif {$moved} {
+        fail "$moved pins off their base places"
+    } else {
+        pass "[llength $now_apb] APB pins in base order on the new edge, other pins in their base places"
+    }
+}
 
 # ROUTING LAYERS
 # Signals stay on M2 to M7 by the flow's setting, and any wire already drawn does too.

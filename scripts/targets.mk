@@ -31,9 +31,9 @@ target-idle-power:
 # the busy stretch and once on the idle one. Both windows are named by the
 # bench's own figures through the configuration's power_from and power_to.
 power-windows:
-	signoff run $(SIGNOFF) -j $(THREADS) --only bench,power \
+	signoff run $(SIGNOFF) $(SIGNOFF_VARS) -j $(THREADS) --only bench,power \
 	    -D power_from=busy_start_ns -D power_to=busy_end_ns --out $(POWER_BUSY_DIR)
-	signoff run $(SIGNOFF) -j $(THREADS) --only bench,power \
+	signoff run $(SIGNOFF) $(SIGNOFF_VARS) -j $(THREADS) --only bench,power \
 	    -D power_from=idle_start_ns -D power_to=idle_end_ns --out $(POWER_IDLE_DIR)
 
 # Every check runs, and the last line counts them.

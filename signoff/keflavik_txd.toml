@@ -7,11 +7,13 @@ patience = 3                        # a dirty route makes the routing and deck c
 [vars]
 power_from = "busy_start_ns"
 power_to = "busy_end_ns"
+synth_dir = "build/flow/synth"      # the narrow revision's run sets both folders with -D
+layout_dir = "build/flow/layout"
 
 [files]
-synth = "build/flow/synth/keflavik_txd.v"
-def = "build/flow/layout/final.def"
-gds = "build/flow/layout/final.gds"
+synth = "$synth_dir/keflavik_txd.v"
+def = "$layout_dir/final.def"
+gds = "$layout_dir/final.gds"
 
 # MODES
 
