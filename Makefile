@@ -36,8 +36,8 @@ STAMPS = $(BUILD)/stamps
 SYNTH_DIR = $(NETLIST_BUILD)/synth
 LAYOUT_DIR = $(BUILD)/layout
 NETLIST = $(SYNTH_DIR)/$(TOP).v
-FLOW_COMMON = flow/config.tcl flow/libraries.tcl flow/checks.tcl flow/report.tcl
-FLOW_CORNERS = flow/config.tcl flow/corners.tcl flow/checks.tcl flow/report.tcl
+FLOW_COMMON = flow/config.tcl flow/libraries.tcl flow/checks.tcl flow/cleanup.tcl flow/report.tcl
+FLOW_CORNERS = flow/config.tcl flow/corners.tcl flow/checks.tcl flow/cleanup.tcl flow/report.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco finish gds handoff image route-image early equiv equiv-place check-floorplan bench signoff own-checks model ci clean FORCE

@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/checks.tcl
+source flow/cleanup.tcl
 set out_dir $::env(LAYOUT_DIR)
 source flow/corners.tcl
 read_db $out_dir/place.odb
@@ -78,6 +79,7 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - [dict size $before]}]
+remove_unloaded_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/checks.tcl
+source flow/cleanup.tcl
 set out_dir $::env(LAYOUT_DIR)
 source flow/corners.tcl
 read_db $out_dir/route.odb
@@ -64,6 +65,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
+set unloaded_fed [remove_unloaded_cells]
 detailed_placement
 foreach inst $kept { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
 
@@ -80,6 +82,10 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net isSpecial]} continue
         dict set touched [$net getName] $net
     }
+}
+foreach name $unloaded_fed {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
 }
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/checks.tcl
+source flow/cleanup.tcl
 set out_dir $::env(LAYOUT_DIR)
 source flow/libraries.tcl
 read_db $out_dir/global_place.odb
@@ -12,6 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+remove_unloaded_cells
 
 # DETAILED PLACEMENT
 detailed_placement

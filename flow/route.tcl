@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/checks.tcl
+source flow/cleanup.tcl
 set out_dir $::env(LAYOUT_DIR)
 source flow/corners.tcl
 read_db $out_dir/cts.odb
@@ -33,6 +34,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+remove_unloaded_cells
 detailed_placement
 check_placement -verbose
 utl::teeStringBegin
