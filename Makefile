@@ -12,7 +12,8 @@ SIGNOFF = signoff/keflavik_txd.toml
 # REVISIONS
 # REVISION=narrow builds the narrow outline in a folder of its own, from the
 # netlist and floorplan DEF of the base revision, which a make of the base
-# folder keeps current.
+# folder keeps current. The thread count is part of every layout stage's
+# stamp, so give both revisions the same THREADS, or the base is built again.
 REVISION ?= base
 ifeq ($(REVISION),narrow)
 BUILD ?= build/narrow
@@ -23,7 +24,7 @@ endif
 BASE_DEF = $(BASE_BUILD)/layout/floorplan.def
 NETLIST_BUILD = $(BASE_BUILD)
 FLOORPLAN_SCRIPT = flow/floorplan_narrow.tcl
-SIGNOFF_VARS = -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR)
+SIGNOFF_VARS = -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) -D revision=_narrow
 START_UTILIZATION = 0.48
 else ifeq ($(REVISION),base)
 BUILD ?= build/flow

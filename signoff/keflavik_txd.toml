@@ -1,4 +1,5 @@
 include = "signoff/keflavik_txd.limits.toml"
+name = "keflavik_txd$revision"      # the narrow revision's figures are recorded apart
 design = "design.json"
 patience = 3                        # a dirty route makes the routing and deck checks slow
 
@@ -7,8 +8,9 @@ patience = 3                        # a dirty route makes the routing and deck c
 [vars]
 power_from = "busy_start_ns"
 power_to = "busy_end_ns"
-synth_dir = "build/flow/synth"      # the narrow revision's run sets both folders with -D
+synth_dir = "build/flow/synth"      # the narrow revision's run sets these three with -D
 layout_dir = "build/flow/layout"
+revision = ""
 
 [files]
 synth = "$synth_dir/keflavik_txd.v"
