@@ -18,3 +18,22 @@ keflavik_txd,setup_slack_ns,0.035389
 keflavik_txd,synth_cells,59611
 keflavik_txd,timed_endpoints,57143
 keflavik_txd,wire_length_um,799785
+keflavik_txd_narrow,bench_busy_end_ns,2529.32
+keflavik_txd_narrow,bench_busy_start_ns,2080.95
+keflavik_txd_narrow,bench_hit_latency_cycles,10
+keflavik_txd_narrow,bench_hit_texels_per_clock,2
+keflavik_txd_narrow,bench_idle_end_ns,6487.68
+keflavik_txd_narrow,bench_idle_start_ns,4611.68
+keflavik_txd_narrow,cell_area_um2,10582.4
+keflavik_txd_narrow,core_area_um2,14071.4
+keflavik_txd_narrow,die_area_um2,43640.5
+keflavik_txd_narrow,excepted_endpoints,234
+keflavik_txd_narrow,exceptions,18
+keflavik_txd_narrow,hold_slack_ns,0.010302
+keflavik_txd_narrow,max_delays_ns,0.938
+keflavik_txd_narrow,period_ns,0.938
+keflavik_txd_narrow,power_mw,78.1712
+keflavik_txd_narrow,setup_slack_ns,0.035874
+keflavik_txd_narrow,synth_cells,59611
+keflavik_txd_narrow,timed_endpoints,57143
+keflavik_txd_narrow,wire_length_um,800470
