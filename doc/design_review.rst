@@ -180,7 +180,9 @@ DR-22 high     After a core reset the core took      The core starts with no pro
 
 Results of the model runs are given in Murphi models of the cache rules.
 Every testbench run named above passed in the function checks at commit
-36ea969 and again in the whole sign-off of run 13. The first synthesis at
+36ea969 and again in the whole sign-off of run 13. The runs added for DR-19
+to DR-22 (``reset_profile``, and case formats within ``unusual``) passed in
+the whole sign-offs of runs 17 and 19, on the RTL and on the netlists. The first synthesis at
 ``LANES`` 1, 2 and 3 is run 8, the trial routes of both macro arrangements are
 runs 7 and 9, hold at FF after the tree with the count of delay cells at the
 macro inputs is runs 10 and 13, the four-state reset check runs in CI

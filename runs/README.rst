@@ -20,6 +20,7 @@ Run Stage                   WNS (ps)  TNS (ps) Hold (ps) Overflow DRC   Cell are
 11  route and fill          +38.1     0.0      -4.9      0        0     10,065.2
 13  ECO after route         +27.2     0.0      +10.3     0        0     10,656.3
 18  narrow revision, fill   +31.7     0.0      +10.2     0        0     10,609.9
+19  base, fill              +28.6     0.0      +9.5      0        0     10,639.4
 === ======================= ========= ======== ========= ======== ===== ==========
 
 === ======================= ====================================================
@@ -38,8 +39,12 @@ Run Check                   Result
 15  M5 straps at 5.4 um     IR drop 1.96% (from 3.43%), ``power`` and ``ir`` only
 16  ``make signoff``, clean SIGNOFF PASS, 28 checks; own checks pass, idle power
     checkout                10.6% after its macro count was fixed
+17  ``make signoff`` with   SIGNOFF PASS, 28 checks, figures as run 16; own
+    the review runs         checks pass, reset check on the routed netlist too
 18  narrow revision         routed closed at 48.6%, all of M3 to the router;
                             placement, routing, electrical and slack pass
+19  unloaded cells removed, SIGNOFF PASS, 28 checks; own checks pass
+    ``make signoff``
 === ======================= ====================================================
 
 Run 1's slack is synthesis's own layout estimate, and its cell area is the
@@ -78,11 +83,16 @@ Records:
   under the limit.
 * ``16_clean_signoff.rst``: ``make signoff`` from a clean checkout, the whole
   sign-off and the project's own checks.
+* ``17_review_signoff.rst``: ``make signoff`` with the bench runs of the
+  second review of the plan, and the reset check on the routed netlist.
 * ``18_narrow_revision.rst``: the narrow revision from the same checkout, the
   pair gaps and the M3 share at its channel mouths, and its floorplan and
   sign-off checks.
+* ``19_final_signoff.rst``: buffers and inverters that drive nothing removed
+  after each repair, then ``make signoff`` of the base revision.
 
 ``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
 role), drawn by
 ``flow/image.tcl`` from its DEF. ``keflavik_txd_route.png`` is the routed
-layout of run 13, drawn by ``flow/route_image.tcl`` from its final DEF.
+layout of run 19 and ``keflavik_txd_narrow_route.png`` that of run 20, each
+drawn by ``flow/route_image.tcl`` from its final DEF.
