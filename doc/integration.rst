@@ -273,6 +273,12 @@ Arc                                SS (ps)   TT (ps)   FF (ps)
 ``clk`` to ``tex_valid``, early    490.8     371.3     301.9
 ================================== ========= ========= =========
 
+Builds of commit 8080acf whose final DEFs equal, byte for byte, those of
+runs 19 (base) and 20 (narrow) gave their own views with ``make handoff``
+and ``make handoff REVISION=narrow``, 589 LEF pins each, with dies of 313.794 and 294.948 by 147.960 um. Those views were
+written and their warnings read, but not read back or compared with flat
+timing as above.
+
 Not checked: the LEF has not been placed or routed in a parent, so a
 parent router's access to pins inside the blockage is untried. The GDS of
 this run was not signed off (run 16 signed off the same flow). The scan,
