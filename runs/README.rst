@@ -21,6 +21,7 @@ Run Stage                   WNS (ps)  TNS (ps) Hold (ps) Overflow DRC   Cell are
 13  ECO after route         +27.2     0.0      +10.3     0        0     10,656.3
 18  narrow revision, fill   +31.7     0.0      +10.2     0        0     10,609.9
 19  base, fill              +28.6     0.0      +9.5      0        0     10,639.4
+20  narrow, fill            +28.7     0.0      +10.7     0        0     10,582.4
 === ======================= ========= ======== ========= ======== ===== ==========
 
 === ======================= ====================================================
@@ -45,6 +46,9 @@ Run Check                   Result
                             placement, routing, electrical and slack pass
 19  unloaded cells removed, SIGNOFF PASS, 28 checks; own checks pass
     ``make signoff``
+20  narrow revision,        SIGNOFF FAIL on the record of the base figures;
+    ``make signoff``        after rows of its own, SIGNOFF PASS, 28 checks;
+                            own checks pass
 === ======================= ====================================================
 
 Run 1's slack is synthesis's own layout estimate, and its cell area is the
@@ -90,6 +94,8 @@ Records:
   sign-off checks.
 * ``19_final_signoff.rst``: buffers and inverters that drive nothing removed
   after each repair, then ``make signoff`` of the base revision.
+* ``20_narrow_signoff.rst``: the whole sign-off and own checks of the narrow
+  revision, and its own rows in ``signoff.csv``.
 
 ``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
 role), drawn by
