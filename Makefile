@@ -180,7 +180,7 @@ early: $(LAYOUT_DIR)/place.def
 	signoff run $(SIGNOFF) $(SIGNOFF_VARS) -j $(THREADS) --early $< --out $(BUILD)/early
 
 check-floorplan: $(LAYOUT_DIR)/place.def
-	LAYOUT_DIR=$(LAYOUT_DIR) DEF=$< BASE_DEF=$(BASE_DEF) openroad -threads $(THREADS) -no_init -exit scripts/check_floorplan.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) DEF=$< BASE_DEF=$(BASE_DEF) $(PNR_RUN) scripts/check_floorplan.tcl
 
 # EQUIVALENCE
 EQUIV_DIR = $(BUILD)/equiv
