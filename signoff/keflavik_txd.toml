@@ -17,6 +17,14 @@ synth = "$synth_dir/keflavik_txd.v"
 def = "$layout_dir/final.def"
 gds = "$layout_dir/final.gds"
 
+# ECO
+# The ECO after routing may only resize cells and add or remove buffers; the
+# fill that follows it adds no logic.
+[frozen]
+start = "$layout_dir/route.def"
+keep = ["logic", "pins", "outline"]
+reason = "the routed database before the ECO is the start of the last repair"
+
 # MODES
 
 [[mode]]
