@@ -240,3 +240,4 @@ model:
 # OWN CHECKS
 include scripts/verify.mk
 include scripts/targets.mk
+include scripts/docs.mk

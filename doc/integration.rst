@@ -4,11 +4,98 @@ Keflavik-TXD integration notes
 Keflavik-TXD sits in the texture unit of each shader core, between the L1
 texture cache to its north and the texture filter to its south, with the
 shader core's load/store cache to its east. It is delivered as one hard block,
-``keflavik_txd``, in two outlines: the base outline and a narrow one for the
-grown load/store cache. Both have the same ports, and both are delivered
-because the top-level floorplan has not been chosen yet. Port behaviour is
-given in the Keflavik-TXD interface. This note covers what the parent must
-supply, connect and keep clear.
+``keflavik_txd``, in two revisions: the base outline and a narrow one, 6%
+narrower, for the grown load/store cache. Both have the same ports and come
+from one synthesis, and both are delivered because the top-level floorplan has
+not been chosen yet. Port behaviour is given in the Keflavik-TXD interface.
+This note covers what the parent must supply, connect and keep clear.
+
+The layout figures below come from the signed-off final layouts, run 19 for
+the base revision and run 20 for the narrow one. Each table names its run.
+
+Outline and origin
+------------------
+
+The origin of each revision is the lower-left corner of its die, and the
+abstract places the block there (``FOREIGN keflavik_txd 0 0``). The core is
+inset 1.08 um on every side. The two revisions have the same height, rows
+and macro rows, and the narrow die is the base die less a strip of 18.846 um
+on its east side.
+
+=========== ==================================== ====================================
+Box (um)    Base, run 19                         Narrow, run 20
+=========== ==================================== ====================================
+Die         (0, 0) to (313.794, 147.960)         (0, 0) to (294.948, 147.960)
+Die size    313.794 x 147.960 (46,429 um2)       294.948 x 147.960 (43,641 um2)
+Core        (1.080, 1.080) to (312.714, 146.880) (1.080, 1.080) to (293.868, 146.880)
+Core size   311.634 x 145.800                    292.788 x 145.800
+=========== ==================================== ====================================
+
+The die boxes are those of the final DEFs that the sign-off of each run read.
+The core boxes are the floorplan's. In the final DEFs the cell rows start at
+x 1.080 and end at the core's east edge, and the macro rows stand at y 1.080
+and end at y 146.880. The 16 data macros fill the north and south rows. The
+logic and the four tag macros lie in the central band between the rows,
+52.2 um high (the Keflavik-TXD implementation plan, section Placement of the
+macros).
+
+Pins
+----
+
+Every signal pin is a rectangle of 0.024 um along the edge by 0.192 um into
+the die, on the die edge and on a track of its layer. The north and south
+pins are on M5 and the east and west pins on M4. Along each edge the pins
+stand in the order of the tables below, from west to east or from south to
+north. Every bus starts with bit 0 at its west or south end, and no bus is
+split or interleaved with another. The parent reaches each pin from outside
+its edge, on the pin's layer.
+
+=========== =========================================== ====== =====
+Edge        Ports                                       Layer  Pins
+=========== =========================================== ====== =====
+North       ``req_*``, ``blk_miss_*``, ``blk_*``        M5     337
+South       ``tex_*``                                   M5     131
+East        ``apb_*``                                   M4     81
+West        ``clk``, ``pclk``, ``rst_n``, ``presetn``,  M4     38
+            ``scan_en``, ``test_mode``, ``scan_in``,
+            ``scan_out``
+=========== =========================================== ====== =====
+
+The north and south pins lie within the western 88% of the base die width,
+up to x 273.756 um on the north edge and 273.084 um on the south edge. This
+is 3.5 um inside the western 94% of the narrow edge (277.251 um), and these
+pins do not move between revisions, so the parent's wiring to them is the
+same for either one.
+
+The tables below are generated from each revision's final DEF with ``make
+pin-tables``. For each bus they give its width, direction and layer, the
+first and last pin centre along the edge, the pitch and the bit order. The
+generator stops, and writes nothing, when the DEF's pins disagree with the
+count of its PINS section, when a pin lies off the die edge or outside the
+die, or when two pins overlap.
+
+Base revision
+~~~~~~~~~~~~~
+
+From the final DEF of run 19.
+
+.. include:: pins_base.rst
+
+Narrow revision
+~~~~~~~~~~~~~~~
+
+The narrow die loses 18.846 um on its east side at the same height. The 506
+pins of the north, south and west edges keep their boxes unchanged. The 81
+APB pins move 18.846 um west onto the new east edge at x 294.948 um, in
+their original order, on M4 and at their original heights (y 50.172 to
+97.788 um). We compared the final DEFs of runs 19 and 20 pin by pin and found
+no other difference in the signal pins. The supply pins keep their positions
+but lose the easternmost strap of each rail, so each rail has 14 straps
+instead of 15. The parent's load/store cache may use the freed strip.
+
+From the final DEF of run 20.
+
+.. include:: pins_narrow.rst
 
 Miss stream and block stream
 ----------------------------
@@ -28,6 +115,92 @@ stream to the L1 (``blk_miss_valid``, ``blk_miss_ready``,
   cause up to four misses spread over several passes.
 * ``blk_miss_ready`` may be held low for any time. The block holds
   ``blk_miss_valid`` and the tag until the request is taken.
+
+Clocks
+------
+
+=========== =============================================================
+Pin         The parent supplies
+=========== =============================================================
+``clk``     938 ps (1.066 GHz), the texture clock of the shader core
+``pclk``    10 ns (100 MHz), asynchronous to ``clk``
+=========== =============================================================
+
+Both clocks enter on the west edge and drive the block's own clock trees.
+The sign-off takes the insertion delay of each clock as the mean clock
+arrival at the block's port registers (those that launch or capture at a
+port), each register's arrival taken midway between its early and late
+value. It is measured with propagated clocks and the functional constraints,
+from the clock pin driven by a BUFx4 cell. The port budgets of the block's
+constraints are counted from this mean arrival, not from the clock pin.
+
+======= ====== ================ ================
+Clock   Corner Base, run 19     Narrow, run 20
+               (ps)             (ps)
+======= ====== ================ ================
+clk     SS     310.7            300.2
+clk     TT     237.0            225.1
+clk     FF     195.1            183.2
+pclk    SS     245.2            212.2
+pclk    TT     190.0            160.5
+pclk    FF     157.1            131.1
+======= ====== ================ ================
+
+The port register skew is the largest distance of a port register's clock
+arrival from that mean. The sign-off bounds it at 46.9 ps for ``clk`` in
+functional mode (5% of the period) and at 500 ps otherwise.
+
+==================== ======================= =======================
+Clock and mode       Base, run 19            Narrow, run 20
+                     SS / TT / FF (ps)       SS / TT / FF (ps)
+==================== ======================= =======================
+``clk``, functional  5.6 / 6.4 / 7.3         8.5 / 6.8 / 6.0
+``clk``, shift       10.8 / 8.3 / 7.6        21.7 / 19.3 / 18.9
+``pclk``, functional 1.8 / 1.2 / 1.1         1.2 / 1.2 / 2.0
+==================== ======================= =======================
+
+In shift the ``pclk`` figures are within 0.1 ps of the functional ones.
+
+The parent must:
+
+* Time the block with propagated clocks. The timing views take every arc
+  from the ``clk`` or ``pclk`` pin and include the block's clock tree. With
+  an ideal clock, OpenSTA takes the clock pin as the arrival at the block's
+  registers and subtracts the insertion from the arcs.
+* Balance its own tree to the block's insertion. The parent's registers that
+  exchange data with the block must see the same clock edge as the block's
+  port registers, so the parent's tree reaches the block's clock pin earlier
+  than those registers by the insertion above, at every corner. The block's
+  port budgets (the Keflavik-TXD implementation plan, section Ports) then
+  hold as they were signed off.
+* Count the port register skew as clock skew on its paths to and from the
+  block's ports.
+* Balance to the revision it instantiates. The narrow block's ``clk``
+  insertion is 10.5 ps shorter at SS than the base block's, and its ``pclk``
+  insertion 33.0 ps shorter.
+
+No balance between ``clk`` and ``pclk`` is needed, since every crossing
+between them is synchronized inside the block. In scan shift both clocks run
+at 10 ns (section Scan).
+
+Resets
+------
+
+=========== =============================================================
+Pin         The parent supplies
+=========== =============================================================
+``rst_n``   core reset, active low, may fall at any time
+``presetn`` APB reset, active low, may fall at any time
+=========== =============================================================
+
+Each reset is synchronized inside the block by two plain flops and reaches
+the registers synchronously, so the clock of the domain must run while its
+reset is low. We ask the parent to hold each reset low for at least four
+rising edges of its running clock. A shorter pulse that one rising edge
+samples low is still a whole reset, and the APB side sees it and sends the
+profile again, but a pulse between two edges is missed. Either reset may be
+applied alone. The effect of each is given in the Keflavik-TXD interface,
+section Resets alone.
 
 Reset rule for the L1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -50,31 +223,26 @@ took 60 to 70 clocks after the end of the reset in the testbench run
 ``reset_profile``. The texture unit must not count on requests being taken
 earlier.
 
-Clocks and resets
------------------
+Transfers at the reset edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========== =============================================================
-Pin         The parent supplies
-=========== =============================================================
-``clk``     938 ps (1.066 GHz), the texture clock of the shader core
-``pclk``    10 ns (100 MHz), asynchronous to ``clk``
-``rst_n``   core reset, active low, may fall at any time
-``presetn`` APB reset, active low, may fall at any time
-=========== =============================================================
+A core reset takes effect within two rising edges of ``clk`` after ``rst_n``
+falls, and the stream port flops take their reset values at the edge at
+which it takes effect. A stream transfer completed at that edge, or at the
+edges just before it after the pin has fallen, is dropped with the reset,
+although both sides saw the handshake. A request taken there returns no
+texels, a block taken there is not stored, and a miss request taken there is
+no longer owed. From the next edge until the reset ends no stream port
+completes a transfer (the Keflavik-TXD interface, section Clocks and resets).
+This is a known weakness of the block, and the design was not changed for it.
 
-Each reset is synchronized inside the block by two plain flops and reaches
-the registers synchronously, so the clock of the domain must run while its
-reset is low. We ask the parent to hold each reset low for at least four
-rising edges of its running clock. A shorter pulse that one rising edge
-samples low is still a whole reset, and the APB side sees it and sends the
-profile again, but a pulse between two edges is missed. Either reset may be
-applied alone. The effect of each is given in the interface, section Resets
-alone.
+The parent must therefore count every stream transfer from the edge at which
+``rst_n`` falls as lost. For the L1 this is the rule above, and for the
+texture unit it means dropping the quads accepted at those edges with the
+others.
 
-In scan shift both clocks are driven at 10 ns.
-
-Scan ports
-----------
+Scan
+----
 
 =============== ===== =======================================================
 Pin             Width Use
@@ -82,60 +250,125 @@ Pin             Width Use
 ``scan_en``     1     shift enable, also the test enable of every clock gate.
                       0 in functional mode
 ``test_mode``   1     bypasses the reset synchronizers. 0 in functional mode
-``scan_in``     16    chain inputs. Chains 0 to 14 shift on ``clk``, chain 15
-                      on ``pclk``
+``scan_in``     16    chain inputs
 ``scan_out``    16    chain outputs, in the same order
 =============== ===== =======================================================
 
 In functional mode the parent ties ``scan_en`` and ``test_mode`` to 0 and may
 leave ``scan_in`` at any constant value.
 
-Pins
-----
+The block has 16 chains, which hold all 11,990 flops. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. The chains have the same lengths and
+clocks in both revisions (runs 19 and 20), but the flops within them differ,
+because each revision was stitched by location after its own placement. The
+layout flow writes the flop order of each chain with the final DEF
+(``scan_chains.txt`` in the layout folder of each revision).
 
-Pins are on the die edge. Positions are measured from the die's lower-left
-corner.
+================================ ======== ===== ===============================
+Chains                           Clock    Flops ``scan_out`` against ``scan_in``
+================================ ======== ===== ===============================
+0, 2, 5, 7, 10, 12               ``clk``  795   inverted
+1, 3, 4, 6, 8, 9, 11, 13, 14     ``clk``  796   not inverted
+15                               ``pclk`` 56    not inverted
+================================ ======== ===== ===============================
 
-====== =========================================== ====== ==================
-Edge   Ports                                       Layer  Span
-====== =========================================== ====== ==================
-North  ``req_*``, ``blk_miss_*``, ``blk_*``        M5     x within the
-                                                          western 88% of the
-                                                          base die width
-South  ``tex_*``                                   M5     x within the
-                                                          western 88% of the
-                                                          base die width
-East   ``apb_*``                                   M4     y within the
-                                                          central band
-West   ``clk``, ``pclk``, ``rst_n``, ``presetn``,  M4     y within the
-       ``scan_en``, ``test_mode``, ``scan_in``,           central band
-       ``scan_out``
-====== =========================================== ====== ==================
+Every scan flop is one of the kit's SDFH cells, which capture on the rising
+edge and have a QN output only, and each flop drives the next one's scan
+input from QN. Every stage of a chain therefore inverts. The k-th flop from
+``scan_in`` holds the shifted bit inverted k - 1 times, and ``scan_out``
+shows it inverted once per flop of the chain, so the chains of odd length
+invert. The buffers and inverters that repair added on the scan paths come in
+pairs and leave the polarity alone. We traced each chain through the routed
+netlists of runs 19 and 20 for the lengths, clocks and inversions above, and
+the scan shift simulation of those netlists (own checks of runs 19 and 20)
+shifted every chain end to end with no wrong bit.
 
-The 88% rule keeps the north and south pins inside the western 94% of the
-edge in both outlines (278.0 um against 279.1 um in the narrow die, with the
-estimated outline of the implementation plan), so the parent's wiring to
-them is the same for either revision.
+Shift timing
+~~~~~~~~~~~~
 
-Narrow revision
-~~~~~~~~~~~~~~~
+The tester's shift timing is that of the scan shift constraints, which the
+sign-off checks at SS, TT and FF:
 
-The narrow block is the base block less a strip of 6% of its width on the
-east side, at the same height. North, south and west pins keep their
-positions. The APB pins move to the new east edge in their original order
-and at their original heights. The parent's load/store cache may use the
-freed strip.
+========================= ==================================================
+Item                      Setting
+========================= ==================================================
+Clocks                    ``clk`` and ``pclk`` both at 10 ns (100 MHz),
+                          30 ps setup and 8 ps hold uncertainty
+``scan_en``               1, so every scan flop takes its scan input and
+                          every clock gate is open
+``test_mode``             1, so the reset synchronizers are bypassed and
+                          each reset pin reaches its registers directly
+Input budget              2 ns after the clock edge at most, 0 at least
+Output budget             2 ns before the next clock edge (output delay of
+                          2 ns at most, 0 at least)
+Ports on ``pclk``         ``apb_*``, ``presetn``, ``scan_in[15]``,
+                          ``scan_out[15]``
+Ports on ``clk``          ``rst_n``, ``req_*``, ``blk_*``, ``tex_*``,
+                          ``scan_in[14:0]`` and ``scan_out[14:0]``
+Drive and load            a BUFx4 cell on every input, 5 fF on every output
+Derates                   as in functional mode (section Timing views)
+Between the clocks        bounded to 938 ps with no hold check. No chain
+                          crosses from one clock to the other
+========================= ==================================================
+
+``scan_en`` and ``test_mode`` are held constant by the constraints and have no
+budget of their own.
+
+The budgets are counted from the mean clock arrival at the port registers,
+as in functional mode. At SS the shift setup slack is +658.9 ps in run 19 and
++695.3 ps in run 20. The worst hold slack of either mode is +8.8 ps (run 19)
+and +10.3 ps (run 20), both at FF. Only shift is constrained for test. The
+capture cycle (``scan_en`` low with ``test_mode`` high) has no constraints of
+its own.
 
 Power
 -----
 
-* The supply pins ``VDD`` and ``VSS`` are on M9. The parent connects its
-  grid to them there.
-* M8 and M9 inside the block carry power only.
-* The block is signed off at a static IR drop of 2.5% per rail within the
-  block, counting each 64x256 macro at 1.8 mW and each 64x28 at 0.4 mW. The
-  parent's own drop down to the M9 pins adds to this, so the parent's share
-  of the chip's drop budget must exclude the block's 2.5%.
+The supply pins ``VDD`` and ``VSS`` are vertical straps on M9, 1.6 um wide,
+running from y 1.071 to 146.889 um. A ``VSS`` and a ``VDD`` strap form a
+pair, 3.2 um apart centre to centre, and the pairs repeat every 21.6 um from
+x 5.080 (``VSS``) and 8.280 um (``VDD``). The base revision has 15 pairs and
+the narrow one 14 (the pin tables above give the last positions). The parent
+connects its grid to them on M9. M8 and M9 inside the block carry power only,
+and in runs 19 and 20 every signal wire lies on M2 to M7.
+
+The block's grid:
+
+===== ========================= ========== ============ ========== ==========
+Layer Use                       Width (um) Spacing (um) Pitch (um) Direction
+===== ========================= ========== ============ ========== ==========
+M1    rails on the cell rows    0.018                   0.54       horizontal
+M2    rails over the M1 rails   0.018                   0.54       horizontal
+M5    straps                    0.120      0.072        5.4        vertical
+M6    straps                    0.288      0.096        10.8       horizontal
+M7    mesh                      0.544      0.544        21.6       vertical
+M8    mesh                      1.600      1.600        21.6       horizontal
+M9    mesh and supply pins      1.600      1.600        21.6       vertical
+===== ========================= ========== ============ ========== ==========
+
+The pitch is that of one ``VDD`` and ``VSS`` pair, and the spacing is the gap
+between the two straps of a pair. Vias join M1 to M2, M2 to M5 and each layer
+from M5 up to the next. The macros' own M4 supply bars join the M5 straps
+that cross them. M3 and M4 carry no grid outside the macros.
+
+The limit is a static IR drop of 2.5% per rail within the block, which is
+17.5 mV at the 0.7 V nominal supply. The sign-off analysis is static, with
+ideal supplies at the M9 pin straps, the cells' power from the power
+analysis of the workload's steady hit window, and each 64x256 macro at
+1.8 mW and each 64x28 at 0.4 mW.
+
+===== ===== ============================ ============================
+Rail  Limit Base, run 19                 Narrow, run 20
+===== ===== ============================ ============================
+VDD   2.5%  1.95% (13.7 mV)              2.19% (15.3 mV)
+VSS   2.5%  1.75% (12.3 mV)              1.99% (13.9 mV)
+===== ===== ============================ ============================
+
+The worst point of both rails is at the tag macro of bank 0 (x 130.7 um,
+y 94.8 to 95.2 um) in the base revision and at that of bank 1 (x 194.7 um)
+in the narrow one, whose grid has the base pitches on a narrower die. The
+parent's own drop down to the M9 pins adds to these figures, so the parent's
+share of the chip's drop budget must exclude the block's 2.5%.
 
 Keep-out
 --------
@@ -149,7 +382,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the block's views into the ``handoff`` folder of the
-build, from the final routed database of the flow (after the ECO and fill).
+build, from the final routed database of the flow (after the ECO and fill),
+and ``make handoff REVISION=narrow`` writes those of the narrow revision.
 The layout steps are ``flow/handoff.tcl`` and ``flow/handoff_timing.tcl``. A
 view is written again when the database, the constraints or the scripts
 change.
@@ -158,19 +392,18 @@ change.
 File                       Contents and origin
 ========================== ===================================================
 ``keflavik_txd.gds``       The layout, a copy of the flow's final GDS.
-``keflavik_txd.lef``       Abstract of class BLOCK, 313.794 x 147.960 um,
-                           from ``write_abstract_lef -bloat_occupied_layers``.
+``keflavik_txd.lef``       Abstract of class ``BLOCK``, of the die size given
+                           under Outline and origin, from
+                           ``write_abstract_lef -bloat_occupied_layers``.
                            The 587 signal pins are on the die edge as given
-                           under Pins. ``VDD`` and ``VSS`` are 15 M9 straps
-                           each, 1.6 um wide, across the core height. Every
-                           layer in use (M1 to M9 and the Vt layers) is
-                           blocked over the whole die, and the pins lie
-                           inside that blockage.
+                           under Pins, and ``VDD`` and ``VSS`` are the M9
+                           straps given under Power. Every layer in use (M1
+                           to M9 and the Vt layers) is blocked over the whole
+                           die, and the pins lie inside that blockage.
 ``keflavik_txd.v``         The routed netlist, flat and without supply
                            connections, from ``write_verilog``. It holds the
                            logic, the clock tree, the repair and port buffers
-                           and the 20 macros (73,944 instances). Taps and
-                           fillers are left out.
+                           and the 20 macros. Taps and fillers are left out.
 ``keflavik_txd_ss.lib``    Timing view of the functional mode at SS, one cell
                            ``keflavik_txd``, from ``write_timing_model`` on
                            extracted parasitics. Each view is written in a
@@ -191,78 +424,128 @@ File                       Contents and origin
 ``keflavik_txd_shift.sdc`` The block's own scan shift constraints, unchanged.
 ========================== ===================================================
 
+The scan chain order is not among the views (section Scan).
+
+Timing views
+~~~~~~~~~~~~
+
 ============ ================================ ===============================
 View         Standard cells                   Macros
 ============ ================================ ===============================
-``ss``       SS, 0.63 V, 100 C                typical
-``tt``       TT, 0.70 V, 25 C                 typical
-``ff``       FF, 0.77 V, 0 C                  typical
+``ss``       SS, 0.63 V, 100 C                typical, 0.70 V, 25 C
+``tt``       TT, 0.70 V, 25 C                 typical, 0.70 V, 25 C
+``ff``       FF, 0.77 V, 0 C                  typical, 0.70 V, 25 C
 ============ ================================ ===============================
+
+The block's constraints derate every cell and net delay by 5% each way
+(0.95 early, 1.05 late). The macros' own delays take 10% each way instead
+(0.90 and 1.10), because their views are typical only. The clock uncertainty
+is 30 ps for setup and 8 ps for hold. The sign-off checks setup and hold at
+all three corners in both modes.
 
 The extraction rules of the kit hold one RC model, so the three SPEF files
 carry the same total capacitance on every net. They differ only in the
-split of a few nets' capacitance between nodes (under 200 of about 2.8 million
-lines).
+split of a few nets' capacitance between nodes.
 
-Using the timing views
-~~~~~~~~~~~~~~~~~~~~~~
+The views hold:
 
-* Every arc is taken from the ``clk`` or ``pclk`` pin and includes the
-  block's clock tree. The insertion delay of ``clk`` stands in the views as
-  a minimum and maximum clock tree path: 189 and 299 ps at SS, 146 and 230 ps
-  at TT, 123 and 192 ps at FF, at zero slew on the clock pin. The parent must
-  be timed with propagated clocks. With an ideal clock, OpenSTA takes the
-  clock pin as the arrival at the block's registers and subtracts these
-  insertions from the arcs.
-* Setup and hold arcs already hold the block's derates (5% on cells and
-  wires, 10% on the macros). The delay arcs (clock to output, and the
-  combinational arcs from the APB inputs to the APB outputs) are not derated,
-  so the parent's own derate applies to them.
-* Each delay arc is given twice, as an early and a late table. The early one
-  is the timing group marked ``sdf_cond : "1'b1"``. A timer that takes the
-  larger of two parallel arcs on late paths and the smaller on early paths,
-  as OpenSTA does, reads them correctly.
-* The views are of the functional mode. ``scan_en`` and ``test_mode`` have
-  no arcs, since they are held at 0. ``scan_in``, ``rst_n`` and ``presetn``
-  have setup arcs only, because the functional constraints drop their hold
-  checks. The bounds that the SDC sets on the scan ports, the resets and the
-  crossings are not carried into the views, so the parent constrains those
-  ports itself. There is no view of the scan shift mode.
-* The views hold no power data.
-* The macros have a typical view only, so every corner uses their typical
-  delays with the 10% derate. Any figure of the views that rests on a path
-  through a macro is therefore an estimate. In the run below, the worst SS
-  path of every north, south and east port avoided the macros, but the
-  views' internal figures, such as the minimum period of ``clk``, also cover
-  the paths through them.
+* Every arc taken from the ``clk`` or ``pclk`` pin, with the block's clock
+  tree included. The insertion of each clock stands in the views as a
+  minimum and a maximum clock tree path.
+* Setup and hold arcs that already hold the block's derates. The delay arcs
+  (clock to output, and the combinational arcs from the APB inputs to the
+  APB outputs) are not derated, so the parent's own derate applies to them.
+* Each delay arc twice, as an early and a late table. The early one is the
+  timing group marked ``sdf_cond : "1'b1"``. A timer that takes the larger of
+  two parallel arcs on late paths and the smaller on early paths, as OpenSTA
+  does, reads them correctly.
+
+The views do not hold:
+
+* The scan shift mode. They are of the functional mode, so ``scan_en`` and
+  ``test_mode`` have no arcs, since they are held at 0.
+* Hold arcs of ``scan_in``, ``rst_n`` and ``presetn``, because the
+  functional constraints drop their hold checks. These ports have setup arcs
+  only.
+* The bounds that the SDC sets on the scan ports, the resets and the
+  crossings. The parent constrains those ports itself.
+* Power data.
+
+These properties were found on the earlier hand-off run described under
+Checks of the views. The views of runs 19 and 20 come from the same scripts
+and have not been read back yet.
+
+Estimates from the typical SRAM views
+-------------------------------------
+
+The kit gives the macros a typical view only, which every corner uses with
+the 10% derate. Every figure that rests on a macro's timing or power is
+therefore an estimate:
+
+* Paths through a macro, at every corner: the read paths from the macros
+  into the lanes, the write and address paths into them, and the hold at
+  their inputs, which sets the delay cells ahead of the 4,368 macro inputs.
+* The views' internal figures that cover those paths, such as the minimum
+  period of ``clk``.
+* The macros' power, and with it the total and idle power of the block.
+* The static IR drop, which counts each macro at the allowance given under
+  Power instead of a current from its own view.
+
+The insertion delays and port register skews given under Clocks are taken
+at the registers. The macros enter them only as the load of their clock pins
+on the tree.
 
 Checks of the views
-~~~~~~~~~~~~~~~~~~~
+-------------------
 
-The figures in this section come from one hand-off run, ``make gds`` and
-then ``make handoff`` with 4 threads, on the frozen RTL. Its layout has the
-73,924 placed cells of run 16, and the flow's own SS setup slack is
-+21.7 ps. Each view was read back in a fresh session:
+.. note::
+
+   Pending: the views written from the final databases of runs 19 and 20
+   have not been read back yet. The figures of that read-back go here and
+   replace those of the earlier run below.
+
+The views of both revisions were written from builds of commit 8080acf,
+whose final DEFs equal, byte for byte, those that the sign-off of runs 19
+(base) and 20 (narrow) read, with ``make handoff`` and ``make handoff
+REVISION=narrow``. Their LEF has 589 pins in each revision, with dies of
+313.794 and 294.948 by 147.960 um. Those views were written and their
+warnings read, but not read back or compared with flat timing.
+
+Earlier hand-off run
+~~~~~~~~~~~~~~~~~~~~
+
+The figures in this subsection come from one earlier hand-off run, ``make
+gds`` and then ``make handoff`` with 4 threads, on the frozen RTL. Its
+layout is that of runs 16 and 17 (73,924 placed cells, which still held the
+30 unloaded buffers and inverters that run 19 removed), and the flow's own SS
+setup slack is +21.7 ps. They are not figures of the signed-off layouts of
+runs 19 and 20. Each view was read back in a fresh session:
 
 * The LEF, read into OpenROAD with the technology LEF, has 589 pins that
   equal the final DEF's ports in name, direction, use and layer.
 * Each Liberty view, read into OpenSTA, has 587 pins that equal the block's
   signal ports with their directions, scan ports included. A copy with one
   scan pin renamed failed this comparison.
-* The netlist links in OpenSTA against the SS Liberty with its 587 ports.
-  The SS SPEF annotates every driver in it except 58 whose nets have no
-  load (28 unused macro read bits and 30 cells whose outputs drive nothing).
+* The netlist, with 73,944 instances, links in OpenSTA against the SS
+  Liberty with its 587 ports. The SS SPEF annotates every driver in it
+  except 58 whose nets have no load (28 unused macro read bits and 30 cells
+  whose outputs drive nothing).
+* The three SPEF files differed in under 200 of about 2.8 million lines.
 * Each view was instantiated alone with zero port delays, zero input slew,
   5 fF loads, a 5% derate and the block's clock uncertainty, and compared
   with the routed block timed flat on the same SPEF and SDC. For the 549
   north, south and east ports, setup and hold, the slacks agree within 1 ps
   at every corner (1,032 checks). The same 33 inputs (``apb_paddr[1:0]``
   and ``apb_pwdata[31:1]``) have no timed path in either.
+* The worst SS path of every north, south and east port avoided the macros.
 * Clock to output is shorter at FF than at TT, and at TT than at SS, at all
   203 outputs, early and late.
+* The insertion of ``clk`` in the views, as minimum and maximum clock tree
+  path at zero slew on the clock pin, was 189 and 299 ps at SS, 146 and
+  230 ps at TT, and 123 and 192 ps at FF.
 
-A few arcs, at zero slew, with 5 fF on ``tex_valid`` and no derate or
-uncertainty:
+A few arcs of that run, at zero slew, with 5 fF on ``tex_valid`` and no
+derate or uncertainty:
 
 ================================== ========= ========= =========
 Arc                                SS (ps)   TT (ps)   FF (ps)
@@ -273,13 +556,7 @@ Arc                                SS (ps)   TT (ps)   FF (ps)
 ``clk`` to ``tex_valid``, early    490.8     371.3     301.9
 ================================== ========= ========= =========
 
-Builds of commit 8080acf whose final DEFs equal, byte for byte, those of
-runs 19 (base) and 20 (narrow) gave their own views with ``make handoff``
-and ``make handoff REVISION=narrow``, 589 LEF pins each, with dies of 313.794 and 294.948 by 147.960 um. Those views were
-written and their warnings read, but not read back or compared with flat
-timing as above.
-
 Not checked: the LEF has not been placed or routed in a parent, so a
 parent router's access to pins inside the blockage is untried. The GDS of
-this run was not signed off (run 16 signed off the same flow). The scan,
-reset and test ports' arcs were not compared with flat timing.
+the earlier run was not signed off. The scan, reset and test ports' arcs
+were not compared with flat timing.
