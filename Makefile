@@ -210,16 +210,17 @@ own-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) --no-print-directory targets
 
-# The function checks: lock, design description, every bench run, coverage and mutants.
+# The function checks: lock, design description, every bench run, coverage,
+# mutants and the planted faults.
 bench:
-	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function
+	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/function
 
 # The narrow revision through placement, judged against the base floorplan.
 narrow-floorplan:
 	$(MAKE) --no-print-directory REVISION=narrow check-floorplan
 
 # Every step runs, and the last line counts them.
-CI_STEPS = bench review-faults place equiv equiv-place early check-floorplan narrow-floorplan reset-xcheck scan-shift
+CI_STEPS = bench place equiv equiv-place early check-floorplan narrow-floorplan reset-xcheck scan-shift
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

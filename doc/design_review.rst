@@ -13,9 +13,9 @@ Testbench runs are named by their ``+test=`` value. Flow runs and checks are
 named by what they measure. A row is closed only when its covering run has
 passed and is recorded in runs/.
 
-===== ======== ===================================== ===================================== ===========================
+===== ======== ===================================== ===================================== =================================
 ID    Severity Failing case                          Fix, or reason for none               Covering test or run
-===== ======== ===================================== ===================================== ===========================
+===== ======== ===================================== ===================================== =================================
 DR-1  high     The L1 sent the block of every        The decoder asks the L1 only for      ``test=workload``: its hit
                touched slot, hits included, at one   blocks that miss, on the miss stream  stretch has two- and
                block a clock. Hit quads straddling   ``blk_miss_*``. Hits never touch the  four-block quads and must
@@ -120,7 +120,8 @@ DR-15 medium   The interface has the L1 drop the     None in the block, which ca
                cached under the new tag.             request owed since the reset.         block owed at a four-clock
                                                                                            reset, then a miss in the
                                                                                            same entry. Fault
-                                                                                           ``l1_keeps_owed`` fails it.
+                                                                                           ``l1_keeps_owed.patch``
+                                                                                           fails it.
 DR-16 low      The plan put banks 0 and 1 in the     Banks 0 and 1 face each other in the  Floorplan check (macro
                north row and also made each bank a   north row and banks 2 and 3 in the    orientation, keep-outs and
                column pair with a facing pair in     south; each column holds one role     pin sides) at both
@@ -148,7 +149,7 @@ DR-19 high     A core reset shorter than a ``pclk``  The core reports its reset 
                edges, so the APB side never saw it   ``pclk`` and the profile is sent      phases under HDR, each
                and sent no profile. The core came    again. The core accepts no request    followed by an HDR probe.
                back with its reset profile while     until it arrives (DR-22).             Fault
-               CTRL still read HDR.                                                        ``reset_state_not_held``
+               CTRL still read HDR.                                                        ``reset_state_not_held.patch``
                                                                                            fails it.
 DR-20 high     LDR endpoints expand differently by   The record holds each LDR endpoint as ``test=unusual``, whose
                output format (``{e, e}`` for FP16,   ``{e, e}`` whatever the fill's        second case, formats, fills
@@ -157,15 +158,15 @@ DR-20 high     LDR endpoints expand differently by   The record holds each LDR e
                tag. A cache that kept endpoints      served. The reference model decodes   reverse, and reads random
                expanded for the filling request's    the same way.                         blocks in both orders under
                format gave 0 instead of 1 for a                                            both profiles. Fault
-               UNORM8 hit at weight 32 between                                             ``endpoints_expanded_once``
-               endpoints 0 and 1.                                                          fails the case.
+               UNORM8 hit at weight 32 between                                             ``endpoints_expanded_once.patch``
+               endpoints 0 and 1.                                                          fails both cases.
 DR-21 medium   A marked request carried only the     Each queue entry carries the profile  ``test=reset_profile``: two
                mark. With a request waiting at       value of its mark, and lookup applies changes taken while a miss
                lookup for a slow miss, a change to   that value. A later change marks only is held back, in both
                HDR marked the next request, and a    a later request.                      directions, and three
                change back to LDR arrived before                                           changes with no request
                that request was looked up. Lookup                                          between. Fault
-               applied the latest value, LDR, and                                          ``mark_without_value``
+               applied the latest value, LDR, and                                          ``mark_without_value.patch``
                the HDR blocks of a request accepted                                        fails it.
                under HDR gave the error colour.
 DR-22 high     After a core reset the core took      The core starts with no profile and   ``test=reset_profile``: HDR
@@ -174,9 +175,9 @@ DR-22 high     After a core reset the core took      The core starts with no pro
                seeing the release and sending the    reset it waits for the APB reset to   core resets, and after both
                profile back, for about 20 to 30      end and then receives LDR.            resets with the APB side
                clocks. Those requests decoded HDR                                          released 1 us later. Fault
-               blocks to the error colour.                                                 ``ready_before_profile``
+               blocks to the error colour.                                                 ``ready_before_profile.patch``
                                                                                            fails it.
-===== ======== ===================================== ===================================== ===========================
+===== ======== ===================================== ===================================== =================================
 
 Results of the model runs are given in Murphi models of the cache rules.
 Every testbench run named above passed in the function checks at commit
@@ -190,7 +191,12 @@ macro inputs is runs 10 and 13, the four-state reset check runs in CI
 the base outline in CI, and at the narrow outline too since run 18, whose
 record shows it failing on a moved north pin and on APB pins out of order.
 
-Each fault named in the table is the finding's hazard, put into a copy of the
-RTL or, for DR-15, into the testbench's L1. ``make review-faults`` runs the
-covering testbench run on each copy and passes only when that run fails with
-the expected message. It runs in CI.
+Each fault named in the table is a patch under tests/faults that puts the
+finding's hazard into the RTL or, for DR-15, into the testbench's L1. The
+sign-off's faults check applies each patch to a copy of the project and
+passes only when the covering run goes from pass to fail. A sixth patch,
+``request_port_open_in_reset.patch``, keeps ``req_ready`` high through a
+core reset, and ``test=reset_profile`` must fail on it too. The check is
+part of the function checks (``make bench``), so it runs in CI. The first
+error that each fault gives is listed in Top-level testbench, section
+Faults that the review runs must catch.

@@ -59,16 +59,3 @@ scan-shift-cut: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	python3 scripts/scan_shift.py prepare $(VERIFY_DIR)/scan/cut $(SCAN_NETLIST) $(SCAN_CHAINS) --cut $(SCAN_CUT_CHAIN)
 	$(call verify_sim,scan_shift_tb,$(VERIFY_DIR)/scan/cut)
 	python3 scripts/scan_shift.py judge $(VERIFY_DIR)/scan/cut --expect-fail
-
-# REVIEW FAULTS
-# The testbench run that covers each review finding must fail on a copy of
-# the design, or on an L1, that has the finding's hazard.
-REVIEW_FAULTS = $(shell python3 scripts/review_faults.py list)
-
-.PHONY: review-faults
-review-faults: $(addprefix review-fault-,$(REVIEW_FAULTS))
-
-review-fault-%:
-	python3 scripts/review_faults.py prepare $* $(VERIFY_DIR)/faults/$*
-	$(call verify_sim,keflavik_txd_tb,$(VERIFY_DIR)/faults/$*)
-	python3 scripts/review_faults.py judge $* $(VERIFY_DIR)/faults/$*

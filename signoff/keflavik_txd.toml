@@ -122,3 +122,31 @@ reason = "state is only ever written with IDLE, INVALIDATE_WAIT or SNAPSHOT_WAIT
 module = "txd_output"
 text = ["else if (needed[group * LANES + lane])"]
 reason = "with LANES at 2 both groups carry two texels, so every slot is needed and the final else is never taken"
+
+# FAULTS
+# The hazards of design review DR-15 (in the testbench's L1) and DR-19 to
+# DR-22, and a request port left open in reset, each fail their bench run.
+
+[[fault]]
+patch = "tests/faults/l1_keeps_owed.patch"
+fails = "bench:run/test=reset_profile"
+
+[[fault]]
+patch = "tests/faults/reset_state_not_held.patch"
+fails = "bench:run/test=reset_profile"
+
+[[fault]]
+patch = "tests/faults/endpoints_expanded_once.patch"
+fails = "bench:run/test=unusual"
+
+[[fault]]
+patch = "tests/faults/mark_without_value.patch"
+fails = "bench:run/test=reset_profile"
+
+[[fault]]
+patch = "tests/faults/ready_before_profile.patch"
+fails = "bench:run/test=reset_profile"
+
+[[fault]]
+patch = "tests/faults/request_port_open_in_reset.patch"
+fails = "bench:run/test=reset_profile"
