@@ -165,6 +165,7 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
 	cp $< $@
 
 handoff: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-check
 
 # PICTURE
 image: $(LAYOUT_DIR)/place.png
@@ -241,4 +242,5 @@ model:
 # OWN CHECKS
 include scripts/verify.mk
 include scripts/targets.mk
+include scripts/handoff.mk
 include scripts/docs.mk

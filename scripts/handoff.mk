@@ -1,0 +1,139 @@
+# HAND-OFF READ-BACK
+# Every view of the revision in hand is read back once make handoff has
+# written it. No check names a view or a layout file as a prerequisite, so
+# none of them can start a layout stage or a view again. A missing file fails.
+HANDOFF_CHECK = python3 scripts/check_handoff.py
+HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
+HANDOFF_PROBE_DIR = build/handoff_check_probe/$(REVISION)
+# No stamp holds the checks' thread count, and they run beside other work.
+HANDOFF_CHECK_THREADS ?= 4
+HANDOFF_CHECKS = handoff-gds handoff-lef $(addprefix handoff-timing-,$(HANDOFF_CORNERS)) \
+  $(addprefix handoff-spef-,$(HANDOFF_CORNERS)) equiv-route
+
+# The views were written without the driving cells, and the comparison
+# leaves them out too. A view lumps each input's routed net into one pin
+# capacitance, so with the drivers in place view and flat parted by up to
+# 11 ps on north inputs and 2 ps on outputs (run 22).
+HANDOFF_CHECK_SDC = $(HANDOFF_SDC)
+
+# Largest difference of one port's worst slack, view against flat, in ps.
+HANDOFF_TOLERANCE = 1.0
+# The set_max_delay bounds on these ports, with -ignore_clock_latency, have
+# no place in a view, so the parent constrains those ports itself.
+HANDOFF_APART = --expect-apart "resets=bounded by set_max_delay -ignore_clock_latency, which the views do not carry" \
+  --expect-apart "scan=bounded by set_max_delay -ignore_clock_latency, which the views do not carry"
+
+ifeq ($(REVISION),narrow)
+HANDOFF_LEF_BASE = --base-def $(BASE_BUILD)/layout/final.def
+endif
+
+.PHONY: handoff-check handoff-gds handoff-lef equiv-route handoff-probe
+
+# Every check runs, and the last line counts them.
+handoff-check:
+	@passed=0; failed=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check THREADS=$(HANDOFF_CHECK_THREADS); then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "handoff-check: $$check failed"; fi; \
+	done; \
+	echo "handoff-check $(REVISION): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# GDS
+handoff-gds:
+	$(HANDOFF_CHECK) gds $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+
+# ABSTRACT
+handoff-lef:
+	$(HANDOFF_CHECK) lef $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def $(HANDOFF_LEF_BASE)
+
+# TIMING VIEWS AND PARASITICS
+# $(call readback,SIDE,CORNER,VIEWS,FOLDER) times the view in a wrapper or the
+# routed netlist flat, and lists each port's worst slack.
+define readback
+	@mkdir -p $(4)
+	SIDE=$(1) CORNER=$(2) HANDOFF_DIR=$(3) OUT_DIR=$(4) WRAPPER=$(HANDOFF_CHECK_DIR)/$(TOP)_wrapper.v SDC=$(HANDOFF_CHECK_SDC) \
+	    $(PNR_RUN) -log $(4)/$(1).log scripts/handoff_readback.tcl > /dev/null
+
+endef
+
+$(HANDOFF_CHECK_DIR)/$(TOP)_wrapper.v: FORCE
+	@mkdir -p $(@D)
+	$(HANDOFF_CHECK) wrapper $(HANDOFF_DIR)/$(TOP).v $@
+
+handoff-timing-%: $(HANDOFF_CHECK_DIR)/$(TOP)_wrapper.v
+	$(call readback,view,$*,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR)/$*)
+	$(call readback,flat,$*,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR)/$*)
+	$(HANDOFF_CHECK) timing $* $(HANDOFF_CHECK_DIR)/$*/ports_view.txt $(HANDOFF_CHECK_DIR)/$*/ports_flat.txt \
+	    $(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_CHECK_SDC) --tolerance $(HANDOFF_TOLERANCE) $(HANDOFF_APART)
+
+handoff-spef-%:
+	$(call readback,flat,$*,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR)/spef_$*)
+	$(HANDOFF_CHECK) spef $* $(HANDOFF_CHECK_DIR)/spef_$*/annotation_flat.txt
+
+# ROUTED NETLIST EQUIVALENCE
+# The netlist after the ECO and fill against the RTL. As for the placed
+# netlist, the scan outputs are taken off both sides and scan_en is held low.
+# The job ignores taps and fill cells.
+EQUIV_ROUTE_DIR = $(BUILD)/equiv_route
+EQUIV_ROUTE_NETLIST = $(LAYOUT_DIR)/final.v
+EQUIV_ROUTE_JOB = tools/equiv_route_job.yaml.in
+equiv-route:
+	rm -rf $(EQUIV_ROUTE_DIR) && mkdir -p $(EQUIV_ROUTE_DIR)/in
+	python3 flow/drop_ports.py $(EQUIV_ROUTE_NETLIST) $(EQUIV_ROUTE_DIR)/in/netlist.v scan_out
+	$(call equiv_check,$(EQUIV_ROUTE_DIR),$(EQUIV_ROUTE_JOB),scan_out)
+
+# DAMAGED VIEWS
+# Each check must fail on a copy of its view with one fault. The copies sit
+# beside links to the good views, and each run's output is kept.
+HANDOFF_PROBES = gds lef-move lef-remove liberty spef netlist
+HANDOFF_PROBE_CORNER = tt
+HANDOFF_PROBE_PIN = req_valid
+HANDOFF_PROBE_NET = _000100_
+HANDOFF_PROBE_OUTPUT = tex_valid
+
+define probe_views
+	rm -rf $(HANDOFF_PROBE_DIR)/$(1) && mkdir -p $(HANDOFF_PROBE_DIR)/$(1)/views
+	for view in $(HANDOFF_DIR)/*; do ln -s $$(realpath $$view) $(HANDOFF_PROBE_DIR)/$(1)/views/; done
+	rm $(HANDOFF_PROBE_DIR)/$(1)/views/$(2)
+	$(HANDOFF_CHECK) damage $(1) $(HANDOFF_DIR)/$(2) $(HANDOFF_PROBE_DIR)/$(1)/views/$(2) $(3)
+endef
+
+# $(call expect_fail,PROBE,COMMAND,TEXT) passes only where COMMAND fails and
+# its output names the fault by TEXT.
+define expect_fail
+	if $(2) > $(HANDOFF_PROBE_DIR)/$(1)/check.txt 2>&1; then cat $(HANDOFF_PROBE_DIR)/$(1)/check.txt; \
+	    echo "probe $(1): the check passed a damaged view"; exit 1; fi
+	@cat $(HANDOFF_PROBE_DIR)/$(1)/check.txt
+	@grep -qF -e '$(3)' $(HANDOFF_PROBE_DIR)/$(1)/check.txt || { echo "probe $(1): the check failed without naming $(3)"; exit 1; }
+	@echo "probe $(1): the check failed on $(3), as it must"
+endef
+
+handoff-probe: $(addprefix handoff-probe-,$(HANDOFF_PROBES))
+
+handoff-probe-gds:
+	$(call probe_views,gds,$(TOP).gds)
+	$(call expect_fail,gds,$(HANDOFF_CHECK) gds $(LAYOUT_DIR)/final.gds $(HANDOFF_PROBE_DIR)/gds/views/$(TOP).gds,differs from)
+
+handoff-probe-lef-move handoff-probe-lef-remove: handoff-probe-lef-%:
+	$(call probe_views,lef-$*,$(TOP).lef,--name $(HANDOFF_PROBE_PIN))
+	$(call expect_fail,lef-$*,$(HANDOFF_CHECK) lef $(HANDOFF_PROBE_DIR)/lef-$*/views/$(TOP).lef $(LAYOUT_DIR)/final.def $(HANDOFF_LEF_BASE),$(HANDOFF_PROBE_PIN))
+
+handoff-probe-liberty: $(HANDOFF_CHECK_DIR)/$(TOP)_wrapper.v
+	$(call probe_views,liberty,$(TOP)_$(HANDOFF_PROBE_CORNER).lib,--name $(HANDOFF_PROBE_PIN))
+	$(call readback,view,$(HANDOFF_PROBE_CORNER),$(HANDOFF_PROBE_DIR)/liberty/views,$(HANDOFF_PROBE_DIR)/liberty)
+	$(call readback,flat,$(HANDOFF_PROBE_CORNER),$(HANDOFF_DIR),$(HANDOFF_PROBE_DIR)/liberty)
+	$(call expect_fail,liberty,$(HANDOFF_CHECK) timing $(HANDOFF_PROBE_CORNER) $(HANDOFF_PROBE_DIR)/liberty/ports_view.txt \
+	    $(HANDOFF_PROBE_DIR)/liberty/ports_flat.txt $(HANDOFF_PROBE_DIR)/liberty/views/$(TOP)_$(HANDOFF_PROBE_CORNER).lib \
+	    $(HANDOFF_CHECK_SDC) --tolerance $(HANDOFF_TOLERANCE) $(HANDOFF_APART),input $(HANDOFF_PROBE_PIN))
+
+handoff-probe-spef:
+	$(call probe_views,spef,$(TOP)_$(HANDOFF_PROBE_CORNER).spef,--name $(HANDOFF_PROBE_NET))
+	$(call readback,flat,$(HANDOFF_PROBE_CORNER),$(HANDOFF_PROBE_DIR)/spef/views,$(HANDOFF_PROBE_DIR)/spef)
+	$(call expect_fail,spef,$(HANDOFF_CHECK) spef $(HANDOFF_PROBE_CORNER) $(HANDOFF_PROBE_DIR)/spef/annotation_flat.txt,net=$(HANDOFF_PROBE_NET) )
+
+handoff-probe-netlist:
+	rm -rf $(HANDOFF_PROBE_DIR)/netlist && mkdir -p $(HANDOFF_PROBE_DIR)/netlist
+	$(HANDOFF_CHECK) damage netlist $(LAYOUT_DIR)/final.v $(HANDOFF_PROBE_DIR)/netlist/final.v --name $(HANDOFF_PROBE_OUTPUT)
+	$(call expect_fail,netlist,$(MAKE) --no-print-directory equiv-route EQUIV_ROUTE_DIR=$(HANDOFF_PROBE_DIR)/netlist/equiv \
+	    EQUIV_ROUTE_NETLIST=$(HANDOFF_PROBE_DIR)/netlist/final.v,$(HANDOFF_PROBE_OUTPUT))
