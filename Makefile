@@ -24,7 +24,7 @@ endif
 BASE_DEF = $(BASE_BUILD)/layout/floorplan.def
 NETLIST_BUILD = $(BASE_BUILD)
 FLOORPLAN_SCRIPT = flow/floorplan_narrow.tcl
-SIGNOFF_VARS = -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) -D revision=_narrow
+SIGNOFF_VARS = -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) -D handoff_dir=$(BUILD)/handoff -D revision=_narrow
 START_UTILIZATION = 0.48
 else ifeq ($(REVISION),base)
 BUILD ?= build/flow
@@ -41,7 +41,7 @@ FLOW_COMMON = flow/config.tcl flow/libraries.tcl flow/checks.tcl flow/cleanup.tc
 FLOW_CORNERS = flow/config.tcl flow/corners.tcl flow/checks.tcl flow/cleanup.tcl flow/report.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish gds handoff image route-image early equiv equiv-place check-floorplan bench signoff own-checks model ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish gds handoff views image route-image early equiv equiv-place check-floorplan bench signoff own-checks model ci clean FORCE
 
 all: gds
 
@@ -137,6 +137,9 @@ HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_SDC = $(HANDOFF_WORK)/$(TOP)_views.sdc
 DROP_DRIVERS = sed -e /^set_driving_cell/d
+# The committed views leave out the writer's first comment line, which names
+# the tool and its version (tools/README.rst gives them).
+DROP_TOOL_LINE = sed -i -e '1{/generated-by:/d}'
 HANDOFF_ENV = LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SDC=$(HANDOFF_SDC)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
@@ -150,11 +153,13 @@ $(eval $(call stamp,handoff,$(LAYOUT_DIR)/final.def flow/config.tcl flow/librari
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(STAMPS)/handoff.hash
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(HANDOFF_ENV) $(PNR_RUN) -log $(HANDOFF_WORK)/handoff.log flow/handoff.tcl > /dev/null
+	$(DROP_TOOL_LINE) $(HANDOFF_DIR)/$(TOP).lef
 
 $(eval $(call stamp,handoff_timing,$(LAYOUT_DIR)/final.def $(HANDOFF_SDC) $(FLOW_COMMON) flow/handoff_timing.tcl,$(PNR_RUN) $(DROP_DRIVERS)))
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(STAMPS)/handoff_timing.hash
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(HANDOFF_ENV) CORNER=$* $(PNR_RUN) -log $(HANDOFF_WORK)/handoff_$*.log flow/handoff_timing.tcl > /dev/null
+	$(DROP_TOOL_LINE) $(HANDOFF_DIR)/$(TOP)_$*.lib
 
 $(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
@@ -166,6 +171,16 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
 
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-check
+
+# COMMITTED VIEWS
+# The abstract and the timing views of each revision are committed under
+# views/, and the sign-off holds them equal to the ones that make rebuilds.
+# make views copies the rebuilt ones over them.
+VIEWS_DIR = views/$(TOP)$(if $(filter narrow,$(REVISION)),_narrow)
+COMMITTED_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+views: $(COMMITTED_VIEWS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
 
 # PICTURE
 image: $(LAYOUT_DIR)/place.png
@@ -200,7 +215,7 @@ equiv-place: $(LAYOUT_DIR)/place.def
 
 # SIGN-OFF
 # The whole sign-off of the routed layout, then the project's own checks.
-signoff: $(LAYOUT_DIR)/final.gds $(NETLIST)
+signoff: $(LAYOUT_DIR)/final.gds $(NETLIST) $(COMMITTED_VIEWS)
 	signoff run $(SIGNOFF) $(SIGNOFF_VARS) -j $(THREADS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory own-checks
 

@@ -8,8 +8,9 @@ patience = 3                        # a dirty route makes the routing and deck c
 [vars]
 power_from = "busy_start_ns"
 power_to = "busy_end_ns"
-synth_dir = "build/flow/synth"      # the narrow revision's run sets these three with -D
+synth_dir = "build/flow/synth"      # the narrow revision's run sets these four with -D
 layout_dir = "build/flow/layout"
+handoff_dir = "build/flow/handoff"
 revision = ""
 
 [files]
@@ -24,6 +25,17 @@ gds = "$layout_dir/final.gds"
 start = "$layout_dir/route.def"
 keep = ["logic", "pins", "outline"]
 reason = "the routed database before the ECO is the start of the last repair"
+
+# COMMITTED VIEWS
+# The abstract and the timing views at SS, TT and FF of each revision, as
+# make handoff writes them from the final database.
+[[rebuilt]]
+committed = "views/keflavik_txd$revision/keflavik_txd.lef"
+built = "$handoff_dir/keflavik_txd.lef"
+
+[[rebuilt]]
+committed = "views/keflavik_txd$revision/keflavik_txd_*.lib"
+built = "$handoff_dir/keflavik_txd_*.lib"
 
 # MODES
 
