@@ -471,9 +471,8 @@ The views do not hold:
   crossings. The parent constrains those ports itself.
 * Power data.
 
-These properties were found on the earlier hand-off run described under
-Checks of the views. The views of runs 19 and 20 come from the same scripts
-and have not been read back yet.
+The arcs and checks of every port were read back from the views of runs 19
+and 20 (section Checks of the views).
 
 Estimates from the typical SRAM views
 -------------------------------------
@@ -498,65 +497,80 @@ on the tree.
 Checks of the views
 -------------------
 
-.. note::
+``make handoff`` ends with ``make handoff-check``, which reads every view of
+the revision in hand back and fails on any fault:
 
-   Pending: the views written from the final databases of runs 19 and 20
-   have not been read back yet. The figures of that read-back go here and
-   replace those of the earlier run below.
+* The hand-off GDS has the checksum of the layout's ``final.gds``, the file
+  that the sign-off judges.
+* The abstract's size is the DEF's die, and every signal port of the DEF has
+  exactly one LEF pin, with its direction, use, layer and shapes. For the
+  narrow revision every pin is also held to the base DEF: the APB pins on
+  the new east edge at their base heights and in their base order, and the
+  north, south and west pins at their base positions.
+* Each corner's Liberty view is instantiated in a wrapper that brings out
+  every port, with the functional SDC less its driving cells, and compared
+  with the routed netlist timed flat on that corner's SPEF with the same
+  SDC. Setup is compared at SS, hold at FF, and both at TT, per port and per
+  port group. Every port must have its arcs or a stated reason.
+* Each corner's SPEF is read onto the routed netlist, and every driver whose
+  net has a load must be annotated.
+* The routed netlist after the ECO and fill is proved equivalent to the RTL,
+  with ``scan_en`` held at 0 and the scan outputs left out.
 
-The views of both revisions were written from builds of commit 8080acf,
-whose final DEFs equal, byte for byte, those that the sign-off of runs 19
-(base) and 20 (narrow) read, with ``make handoff`` and ``make handoff
-REVISION=narrow``. Their LEF has 589 pins in each revision, with dies of
-313.794 and 294.948 by 147.960 um. Those views were written and their
-warnings read, but not read back or compared with flat timing.
+The figures below come from run 22, on the final databases of runs 19 and
+20. Both sides of the timing comparison count the port budgets from the
+clock edge at the port, because the wrapper has no registers from which to
+take a mean arrival, so the absolute slacks are not the sign-off's. We
+allow 1.0 ps between view and flat on each port. That covers the
+interpolation of the views' tables at the 5 fF load, while a view of the
+wrong corner parts from flat timing by tens of picoseconds.
 
-Earlier hand-off run
-~~~~~~~~~~~~~~~~~~~~
+=========================== ===================== =====================
+Largest difference of one   Base, run 22          Narrow, run 22
+port, view against flat     SS / TT / FF (ps)     SS / TT / FF (ps)
+=========================== ===================== =====================
+North inputs                0.0 / 0.0 / 0.0       0.0 / 0.0 / 0.0
+North outputs               0.4 / 0.4 / 0.3       0.7 / 0.4 / 0.3
+South input                 0.0 / 0.0 / 0.0       0.0 / 0.0 / 0.0
+South outputs               0.5 / 0.5 / 0.3       0.8 / 0.5 / 0.3
+APB inputs and outputs      0.6 / 0.4 / 0.1       0.5 / 0.3 / 0.1
+=========================== ===================== =====================
 
-The figures in this subsection come from one earlier hand-off run, ``make
-gds`` and then ``make handoff`` with 4 threads, on the frozen RTL. Its
-layout is that of runs 16 and 17 (73,924 placed cells, which still held the
-30 unloaded buffers and inverters that run 19 removed), and the flow's own SS
-setup slack is +21.7 ps. They are not figures of the signed-off layouts of
-runs 19 and 20. Each view was read back in a fresh session:
+The resets and the scan ports part from flat timing by 130 to 330 ps. The
+SDC bounds them with ``set_max_delay -ignore_clock_latency``, which a view
+cannot carry, so the parent constrains these ports itself (section Using
+the timing views), and the check only requires that they are timed on both
+sides. All 587 signal ports are pins of every view, and every output has a
+delay arc. The inputs without a full pair of checks are the same at every
+corner of both revisions:
 
-* The LEF, read into OpenROAD with the technology LEF, has 589 pins that
-  equal the final DEF's ports in name, direction, use and layer.
-* Each Liberty view, read into OpenSTA, has 587 pins that equal the block's
-  signal ports with their directions, scan ports included. A copy with one
-  scan pin renamed failed this comparison.
-* The netlist, with 73,944 instances, links in OpenSTA against the SS
-  Liberty with its 587 ports. The SS SPEF annotates every driver in it
-  except 58 whose nets have no load (28 unused macro read bits and 30 cells
-  whose outputs drive nothing).
-* The three SPEF files differed in under 200 of about 2.8 million lines.
-* Each view was instantiated alone with zero port delays, zero input slew,
-  5 fF loads, a 5% derate and the block's clock uncertainty, and compared
-  with the routed block timed flat on the same SPEF and SDC. For the 549
-  north, south and east ports, setup and hold, the slacks agree within 1 ps
-  at every corner (1,032 checks). The same 33 inputs (``apb_paddr[1:0]``
-  and ``apb_pwdata[31:1]``) have no timed path in either.
-* The worst SS path of every north, south and east port avoided the macros.
-* Clock to output is shorter at FF than at TT, and at TT than at SS, at all
-  203 outputs, early and late.
-* The insertion of ``clk`` in the views, as minimum and maximum clock tree
-  path at zero slew on the clock pin, was 189 and 299 ps at SS, 146 and
-  230 ps at TT, and 123 and 192 ps at FF.
+=========================== ============ =====================================
+Ports                       View arcs    Reason
+=========================== ============ =====================================
+``scan_en``, ``test_mode``  none         held at 0 by case analysis
+``apb_paddr[1:0]``,         none         drive nothing in the routed netlist
+``apb_pwdata[31:1]``
+``scan_in[15:0]``,          setup only   the SDC drops their hold check
+``rst_n``, ``presetn``
+=========================== ============ =====================================
 
-A few arcs of that run, at zero slew, with 5 fF on ``tex_valid`` and no
-derate or uncertainty:
+Every SPEF reads without a warning. In each one 28 drivers have no entry:
+the read bits ``rd_out[255:249]`` of the four ``fakeram7_64x256`` weight
+macros, which nothing reads and which carry no wire. Every driver with a
+load is annotated. The routed netlists of both revisions are equivalent to
+the RTL.
 
-================================== ========= ========= =========
-Arc                                SS (ps)   TT (ps)   FF (ps)
-================================== ========= ========= =========
-``req_valid`` setup to ``clk``     99.8      64.4      47.4
-``req_valid`` hold to ``clk``      220.3     167.5     137.3
-``clk`` to ``tex_valid``, late     524.7     391.1     316.0
-``clk`` to ``tex_valid``, early    490.8     371.3     301.9
-================================== ========= ========= =========
+Each check was seen to fail on a damaged copy of its view (``make
+handoff-probe``): a GDS with one byte inverted, a LEF pin moved or removed,
+a Liberty view without the timing groups of one input, a SPEF without one
+loaded net, and a netlist with an output buffer turned into an inverter.
 
-Not checked: the LEF has not been placed or routed in a parent, so a
-parent router's access to pins inside the blockage is untried. The GDS of
-the earlier run was not signed off. The scan, reset and test ports' arcs
-were not compared with flat timing.
+The abstract and the three timing views of each revision are committed under
+``views/``, and the sign-off's ``rebuilt`` check holds them to the views that
+the build writes. The views leave out the writer's first comment line, which
+names the tool version.
+
+Not checked: the LEF has not been placed or routed in a parent, so a parent
+router's access to pins inside the blockage is untried. The views' internal
+figures (minimum period, pulse widths, clock tree paths), the LEF's
+blockages and the SPEF's values were not compared with anything.
