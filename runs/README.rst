@@ -49,6 +49,13 @@ Run Check                   Result
 20  narrow revision,        SIGNOFF FAIL on the record of the base figures;
     ``make signoff``        after rows of its own, SIGNOFF PASS, 28 checks;
                             own checks pass
+21  closure, both           SIGNOFF PASS, 32 checks each, with lock, goals,
+    revisions from one      faults, frozen and rebuilt judged; base rows of
+    clone                   ``signoff.csv`` re-recorded
+22  hand-off views read     9 of 9 read-back checks pass in each revision
+    back
+23  release 1.0             release runs of both revisions SIGNOFF PASS;
+                            own checks and hand-off read-back pass
 === ======================= ====================================================
 
 Run 1's slack is synthesis's own layout estimate, and its cell area is the
@@ -96,6 +103,13 @@ Records:
   after each repair, then ``make signoff`` of the base revision.
 * ``20_narrow_signoff.rst``: the whole sign-off and own checks of the narrow
   revision, and its own rows in ``signoff.csv``.
+* ``21_closure.rst``: the locked outline goal, faults, frozen and committed
+  views judged by the sign-off, the base figures re-recorded, both
+  revisions signed off from one clone, and the worst paths of each.
+* ``22_handoff_readback.rst``: every hand-off view of both revisions read
+  back against the layout it came from.
+* ``23_release.rst``: release 1.0, its four sign-off runs, own checks and the
+  checksums of every hand-off file.
 
 ``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
 role), drawn by

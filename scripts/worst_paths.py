@@ -36,7 +36,7 @@ def path_class(start, end):
     if end.startswith('g_lane'):
         return 'lane datapath'
     if end.startswith('u_output'):
-        return 'output'
+        return 'lane to output' if start.startswith('g_lane') else 'output'
     return 'other'
 
 
