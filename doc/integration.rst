@@ -12,6 +12,8 @@ This note covers what the parent must supply, connect and keep clear.
 
 The layout figures below come from the signed-off final layouts, run 19 for
 the base revision and run 20 for the narrow one. Each table names its run.
+Release 1.0 (run 23) rebuilt both layouts byte for byte, and its sign-off,
+own checks and read-back of the views gave the same figures.
 
 Outline and origin
 ------------------
