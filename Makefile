@@ -259,3 +259,4 @@ include scripts/verify.mk
 include scripts/targets.mk
 include scripts/handoff.mk
 include scripts/docs.mk
+include eco/eco.mk
