@@ -168,3 +168,11 @@ eco-own-checks:
 	$(ECO_OWN) reset-xcheck-routed
 	$(ECO_OWN) scan-shift SCAN_NETLIST=$(ECO_LAYOUT)/final.v
 	$(ECO_OWN) targets
+
+# CI
+# The function checks that need no layout: the lock, the design description
+# and every bench run of the patched design.
+.PHONY: eco-ci
+eco-ci: eco-src
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) --only lock,design,bench --out $(ECO_DIR)/ci
+CI_STEPS += eco-ci
