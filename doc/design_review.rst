@@ -7,7 +7,9 @@ changed for it. Findings DR-12 to DR-17 came from reading the interface, the
 microarchitecture and the plan against each other and from the Murphi models.
 Findings DR-19 to DR-22 came from a second reading of the plan against the
 requirements after the first full pass. The design already held each of them,
-so they were closed by the directed tests named below.
+so they were closed by the directed tests named below. Findings DR-23 to DR-25
+concern release 1.1, which adds CTRL.BYPASS as an ECO on the final databases
+of release 1.0.
 
 Testbench runs are named by their ``+test=`` value. Flow runs and checks are
 named by what they measure. A row is closed only when its covering run has
@@ -177,6 +179,37 @@ DR-22 high     After a core reset the core took      The core starts with no pro
                clocks. Those requests decoded HDR                                          released 1 us later. Fault
                blocks to the error colour.                                                 ``ready_before_profile.patch``
                                                                                            fails it.
+DR-23 high     A bypass meant to work around cache   BYPASS covers faults of the hit       ``test=bypass``: under BYPASS,
+               faults still writes each record into  decision only (valid bits and tag     MISSES grows by the distinct
+               the bank macros and reads it back.    compare), as the interface note       blocks of every pass and HITS not
+               With a stuck bit in a data macro the  states. It forces the first read of   at all, the miss stream and
+               replay returns the same wrong texel.  each pass to miss, and the replay is  texels match the model, whose
+               With a stuck bit in a tag macro the   never forced to miss.                 texels equal those with BYPASS
+               replay misses again, and a replay                                           off, and a replay forced to miss
+               that the bypass also forced to miss                                         hangs the run until a wait limit
+               would ask for the same blocks without                                       of the bench or the watchdog
+               end.                                                                        fails it.
+DR-24 high     New flops of a netlist ECO hung on    Each new flop is clocked by its own   ECO sign-off of both revisions
+               the nearest clock leaf. A core-side   clock behind its own unit's root      (equivalence of the edited
+               BYPASS flop on the intake's gated     gate, and is joined to a scan chain   netlist with the patched RTL,
+               branch missed the edge at which the   of that clock.                        hold in mode shift, clocks with
+               value arrived while the intake was                                          the port-register skew) and the
+               idle. APB-side flops could land on a                                        scan shift check through the
+               ``clk`` leaf. A ``pclk`` flop joined                                        lengthened chains.
+               to a ``clk`` chain broke shift hold
+               by 38 to 52 ps at FF, hidden by the
+               clock-to-clock hold exception of the
+               shift constraints and by the
+               zero-delay scan shift simulation. An
+               intake flop on a bank gate's leaf
+               broke the port-register skew bound.
+DR-25 medium   A bound on rerouted nets taken from   Clock nets are held during the ECO    Trial ECO run for the bound, then
+               the edited nets alone fails when the  route. The bound on rerouted nets     ECO sign-off of both revisions
+               router also reroutes untouched        comes from a trial ECO run. Insertion (clocks, insertion delay and port
+               neighbours. Rerouted clock trunks     delay and skew are measured again and skew measured again).
+               move the insertion delay and port     published for release 1.1.
+               skew that the integration notes give
+               to the parent.
 ===== ======== ===================================== ===================================== =================================
 
 Results of the model runs are given in Murphi models of the cache rules.
@@ -200,3 +233,9 @@ core reset, and ``test=reset_profile`` must fail on it too. The check is
 part of the function checks (``make bench``), so it runs in CI. The first
 error that each fault gives is listed in Top-level testbench, section
 Faults that the review runs must catch.
+
+For release 1.1, ``test=bypass`` and the other eleven runs passed in the
+function checks of the patched design, with 6 of 6 faults caught. That run
+is not yet recorded in runs/, so DR-23 stays open until it is. The ECO
+sign-off and the scan shift check named for DR-24, and the trial ECO run and
+sign-off named for DR-25, have not been run yet.

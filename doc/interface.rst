@@ -122,7 +122,7 @@ be one off.
 
 Miss requests are sent in request order, then pass order, then slot order
 within a pass. A slot whose block is already in the cache and valid is never
-asked for.
+asked for, unless CTRL.BYPASS is set (section Cache bypass).
 
 Texel stream (south)
 --------------------
@@ -294,7 +294,9 @@ apb_pslverr         1     error, valid with ``apb_pready``
 ======= ============ ==== ===============================================
 Address Name         Kind Function
 ======= ============ ==== ===============================================
-0x000   CTRL         RW   [0] PROFILE: 0 LDR, 1 HDR. Reset 0
+0x000   CTRL         RW   [0] PROFILE: 0 LDR, 1 HDR. [1] BYPASS: 1
+                          forces a miss on the first read of every
+                          pass (release 1.1). Reset 0
 0x004   INVALIDATE   WO   writing [0] = 1 clears the cache; reads 0
 0x008   STATUS       RO   [0] core in reset, [1] profile transfer pending
 0x010   REQUESTS     RO   requests accepted
@@ -304,9 +306,9 @@ Address Name         Kind Function
 ======= ============ ==== ===============================================
 
 CTRL, STATUS and reads of INVALIDATE complete with no wait state. A CTRL
-write stores the profile at once and starts a profile transfer to the core
-as soon as the previous one has finished; STATUS[1] is high until the core
-has taken the last value written.
+write stores PROFILE and BYPASS at once and starts a profile transfer to the
+core as soon as the previous one has finished; STATUS[1] is high until the
+core has taken the last value written.
 
 A write of INVALIDATE with bit 0 set waits until the core has taken the
 event, so once it completes, every request accepted later sees an empty
@@ -326,6 +328,37 @@ completes so. CTRL writes are stored and sent when the core leaves reset.
 While the APB side is in reset, ``apb_pready`` is low and no access
 completes. An APB reset returns CTRL to 0 and abandons a waiting access.
 
+Cache bypass
+------------
+
+CTRL[1] (BYPASS) exists from release 1.1. Release 1.0 reads it as 0 and
+ignores writes to it. BYPASS is reset to 0 by the APB reset and kept through
+a core reset, as PROFILE is.
+
+Both bits of CTRL go to the core in the same profile transfer, so every CTRL
+write is a profile change (section Cache behaviour). The core clears the
+cache and applies both bits just before the first request accepted after the
+value arrives. A request is served under the bits that reached the core
+before it was accepted, even when a later change arrives while it waits
+behind a miss or while an earlier pass of it waits for its fills.
+
+With BYPASS at 1 the first read of every pass misses, whatever the valid bits
+and tags say. Every distinct block of the pass is then asked for on the miss
+stream, in the usual order, decoded, written into its entry and read again by
+the replay. The replay is not forced to miss and hits as usual. Each such
+block counts once in MISSES and never in HITS, so a request adds to MISSES
+the number of distinct blocks of its passes, and HITS does not change. The
+texels equal those with BYPASS at 0 for the same requests and blocks.
+
+Every request takes the miss path with BYPASS at 1. The hit latency and
+throughput of section Cache behaviour hold with BYPASS at 0.
+
+BYPASS works around faults of the hit decision only (valid bits and tag
+compare). The record is still written into the bank macros and read back
+from them. A stuck bit in a data macro gives the same wrong texel with BYPASS
+at 1. A stuck bit in a tag macro makes the replay miss again, and the pass
+then repeats its misses without end whatever BYPASS holds.
+
 Resets alone
 ------------
 
@@ -338,7 +371,8 @@ rst_n            Empties the request queue, block FIFO, passes and output
                  ``blk_miss_valid`` and ``tex_valid`` are low in reset.
                  After it ``req_ready`` stays low until the profile
                  arrives from the APB side. CTRL is unchanged.
-presetn          Returns CTRL to 0 (LDR) and abandons a waiting access.
+presetn          Returns CTRL to 0 (LDR, BYPASS off) and abandons a
+                 waiting access.
                  After it the profile is sent again, which clears the
                  cache before the next request accepted. Requests and
                  texels keep flowing throughout.
