@@ -8,6 +8,8 @@ OP_PROFILE_LDR = 2
 OP_PROFILE_HDR = 3
 OP_DRAIN = 4
 OP_PAUSE = 5
+OP_BYPASS_LDR = 6
+OP_BYPASS_HDR = 7
 
 BANKS = 4
 ENTRIES = 64
@@ -66,8 +68,10 @@ class Cache:
         self.tags = [[0] * ENTRIES for _ in range(BANKS)]
         self.records = [[0] * ENTRIES for _ in range(BANKS)]
         self.profile = 0
+        self.bypass = 0
         self.pending_clear = False
         self.pending_profile = None
+        self.pending_bypass = None
         self.requests = 0
         self.hits = 0
         self.misses = 0
@@ -80,9 +84,11 @@ class Cache:
     def invalidate(self):
         self.pending_clear = True
 
-    def set_profile(self, value):
+    def set_profile(self, value, bypass=0):
+        """A CTRL write: PROFILE and BYPASS travel together."""
         self.pending_clear = True
         self.pending_profile = value
+        self.pending_bypass = bypass
 
     def _apply_events(self):
         if self.pending_clear:
@@ -90,8 +96,10 @@ class Cache:
                 self.valid[bank] = [False] * ENTRIES
         if self.pending_profile is not None:
             self.profile = self.pending_profile
+            self.bypass = self.pending_bypass
         self.pending_clear = False
         self.pending_profile = None
+        self.pending_bypass = None
 
     # REQUESTS
     def request(self, fmt, footprint, x0, x1, x1_next, y0, y1, y1_next, tags):
@@ -101,23 +109,25 @@ class Cache:
         self.pass_counts.append(len(passes))
         values = [None] * 4
         for slots in passes:
+            # under BYPASS the first read of the pass misses; the replay is not forced
+            missed = []
             for slot in slots:
                 bank, index, field = split_tag(tags[slot])
-                if self.valid[bank][index] and self.tags[bank][index] == field:
+                if not self.bypass and self.valid[bank][index] and self.tags[bank][index] == field:
                     self.hits = (self.hits + 1) & MASK32
                 else:
                     self.misses = (self.misses + 1) & MASK32
                     self.miss_log.append(tags[slot])
-            for slot in slots:
+                    missed.append(slot)
+            for slot in missed:
                 bank, index, field = split_tag(tags[slot])
-                if not (self.valid[bank][index] and self.tags[bank][index] == field):
-                    if tags[slot] not in self.memory:
-                        raise KeyError('no block for tag {:09x}'.format(tags[slot]))
-                    record = astc.decode_record(self.memory[tags[slot]], footprint,
-                                                bool(self.profile))
-                    self.valid[bank][index] = True
-                    self.tags[bank][index] = field
-                    self.records[bank][index] = record
+                if tags[slot] not in self.memory:
+                    raise KeyError('no block for tag {:09x}'.format(tags[slot]))
+                record = astc.decode_record(self.memory[tags[slot]], footprint,
+                                            bool(self.profile))
+                self.valid[bank][index] = True
+                self.tags[bank][index] = field
+                self.records[bank][index] = record
             for texel in range(4):
                 slot = owner[texel_slot(texel, x1_next, y1_next)]
                 if slot not in slots:
@@ -178,6 +188,28 @@ def selftest():
         raise AssertionError('texel pair packing')
     if cache.counters() != [7, 5, 10, 28]:
         raise AssertionError('counters')
+
+    # BYPASS: every block of every pass misses, the texels stay the same
+    plain = cache.request(0, 0, 1, 2, 0, 1, 2, 0, [seam[0], 0, 0, 0])
+    cache.set_profile(0, 1)
+    if cache.bypass != 0:
+        raise AssertionError('bypass applied before the next request')
+    for _ in range(2):
+        if cache.request(0, 0, 1, 2, 0, 1, 2, 0, [seam[0], 0, 0, 0]) != plain:
+            raise AssertionError('texels under bypass')
+    cache.request(1, 0, 3, 0, 1, 3, 0, 1, corner)
+    cache.request(1, 0, 3, 0, 1, 3, 0, 1, corner)
+    if cache.hits != 6 or cache.misses != 20 or cache.miss_log[-8:] != corner * 2:
+        raise AssertionError('bypass misses')
+
+    # a later CTRL write with BYPASS clear turns it off and clears the cache
+    cache.set_profile(0, 1)
+    cache.invalidate()
+    cache.set_profile(0, 0)
+    cache.request(1, 0, 3, 0, 1, 3, 0, 1, corner)
+    cache.request(1, 0, 3, 0, 1, 3, 0, 1, corner)
+    if cache.bypass != 0 or cache.hits != 10 or cache.misses != 24:
+        raise AssertionError('bypass off')
     print('cache self test passed')
 
 

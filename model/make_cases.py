@@ -9,8 +9,8 @@ if __package__ in (None, ''):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import astc, blockgen
-from model.cache import (Cache, OP_DRAIN, OP_INVALIDATE, OP_PAUSE, OP_PROFILE_HDR,
-                         OP_PROFILE_LDR, OP_REQUEST)
+from model.cache import (Cache, OP_BYPASS_HDR, OP_BYPASS_LDR, OP_DRAIN, OP_INVALIDATE,
+                         OP_PAUSE, OP_PROFILE_HDR, OP_PROFILE_LDR, OP_REQUEST, plan_passes)
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                          'tests', 'cases')
@@ -78,6 +78,7 @@ class Case:
         self.footprint_use = collections.Counter()
         self.notes = []
         self.unspecified = set()
+        self.bypass_requests = 0
 
     def note(self, text):
         self.notes.append('Operation {}: {}.'.format(len(self.ops), text))
@@ -100,7 +101,16 @@ class Case:
         self.ops.append((fields, list(tags)))
         self.formats[fmt] += 1
         self.footprint_use[footprint] += 1
-        return self.cache.request(fmt, footprint & 15, x0, x1, x1_next, y0, y1, y1_next, tags)
+        hits, misses, logged = self.cache.hits, self.cache.misses, len(self.cache.miss_log)
+        values = self.cache.request(fmt, footprint & 15, x0, x1, x1_next, y0, y1, y1_next, tags)
+        if self.cache.bypass:
+            self.bypass_requests += 1
+            passes, _ = plan_passes(tags, x1_next, y1_next)
+            blocks = [tags[slot] for slots in passes for slot in slots]
+            expect(self.cache.hits == hits and self.cache.misses == misses + len(blocks)
+                   and self.cache.miss_log[logged:] == blocks,
+                   'under BYPASS every distinct block of every pass misses')
+        return values
 
     def request_unspecified(self, *fields):
         """A request with an offset outside the footprint, whose texels are not specified."""
@@ -112,9 +122,13 @@ class Case:
         self.ops.append(([OP_INVALIDATE] + [0] * 8, [0] * 4))
         self.cache.invalidate()
 
-    def profile(self, hdr):
-        self.ops.append(([OP_PROFILE_HDR if hdr else OP_PROFILE_LDR] + [0] * 8, [0] * 4))
-        self.cache.set_profile(1 if hdr else 0)
+    def profile(self, hdr, bypass=False):
+        if bypass:
+            op = OP_BYPASS_HDR if hdr else OP_BYPASS_LDR
+        else:
+            op = OP_PROFILE_HDR if hdr else OP_PROFILE_LDR
+        self.ops.append(([op] + [0] * 8, [0] * 4))
+        self.cache.set_profile(1 if hdr else 0, 1 if bypass else 0)
 
     def drain(self):
         self.ops.append(([OP_DRAIN] + [0] * 8, [0] * 4))
@@ -168,6 +182,12 @@ class Case:
             '{} drains, {} pauses).'.format(len(self.ops), ops[OP_REQUEST], ops[OP_INVALIDATE],
                                            ops[OP_PROFILE_LDR], ops[OP_PROFILE_HDR],
                                            ops[OP_DRAIN], ops[OP_PAUSE]),
+        ]
+        if ops[OP_BYPASS_LDR] or ops[OP_BYPASS_HDR]:
+            lines.append('CTRL writes with BYPASS set: {} LDR, {} HDR. Requests served under '
+                         'BYPASS: {}.'.format(ops[OP_BYPASS_LDR], ops[OP_BYPASS_HDR],
+                                              self.bypass_requests))
+        lines += [
             'Block lookups: {} hits, {} misses; {} texel pairs.'.format(
                 counters[1], counters[2], len(self.cache.pair_log)),
             'Requests by pass count: {}.'.format(
@@ -838,6 +858,251 @@ quad read in one format and then again in the other.
     return case
 
 
+def case_bypass():
+    case = Case('bypass', 1101, """
+CTRL.BYPASS (release 1.1) under traffic. Quads over an LDR texture (4x4
+blocks) and a texture of every block kind (8x5 blocks) miss and then hit with
+BYPASS clear, and miss on every distinct block of every pass with BYPASS set,
+however often they repeat. Under BYPASS the seam quad of a 17-block repeating
+texture takes two passes and the corner of a 25x25-block texture four, each
+pass asking for all of its blocks. BYPASS then meets an invalidate, with and
+without a request between them, and CTRL writes follow each other with no
+request between, so only the last value counts. BYPASS goes with both
+profiles. A random stretch of 160 operations ends the case, with CTRL writes
+that set or clear BYPASS, invalidates, drains and pauses among requests over
+a small set of blocks, so that hits are common whenever BYPASS is clear.
+Texels are those of the same requests with BYPASS clear.
+""")
+    rng = case.rng
+    plain = Texture(case, 180, 0, 6, 4)
+    mixed = Texture(case, 181, 5, 4, 4, mix=EVERY_KIND, origin=(8, 0))
+    repeat = Texture(case, 182, 0, 17, 2, width_texels=17 * 4, origin=(0, 8))
+    corner = Texture(case, 183, 2, 25, 25)
+
+    def quads(texture, count):
+        chosen = []
+        for _ in range(count):
+            chosen.append((texture, rng.randrange(texture.width_texels),
+                           rng.randrange(texture.height_texels), rng.getrandbits(1)))
+        return chosen
+
+    def send(chosen):
+        for texture, u, v, fmt in chosen:
+            texture.quad(u, v, fmt)
+
+    ldr_set = quads(plain, 12)
+    every_set = quads(mixed, 10)
+    seams = [(repeat, 17 * 4 - 1, 1, 0), (repeat, 17 * 4 - 1, 3, 1),
+             (corner, 25 * 5 - 1, 25 * 5 - 1, 1)]
+
+    # without BYPASS, misses then hits
+    send(ldr_set)
+    send(ldr_set)
+    case.drain()
+    expect(case.cache.misses < 2 * len(ldr_set) * 4, 'the LDR quads must hit the second time')
+
+    # BYPASS set: the same quads and the multi-pass quads miss every time
+    case.note('BYPASS set under LDR')
+    case.profile(False, bypass=True)
+    send(ldr_set)
+    send(ldr_set)
+    for quad in seams:
+        send([quad, quad])
+        expect(case.cache.pass_counts[-1] == (4 if quad[0] is corner else 2), 'seam passes')
+    case.drain()
+
+    # BYPASS meets an invalidate
+    case.note('invalidate under BYPASS')
+    case.invalidate()
+    send(ldr_set[:4])
+    case.note('BYPASS cleared')
+    case.profile(False)
+    send(ldr_set[:4])
+    send(ldr_set[:4])
+    case.note('BYPASS set under HDR and an invalidate, no request between')
+    case.profile(True, bypass=True)
+    case.invalidate()
+    send(every_set)
+    send(every_set)
+    case.note('invalidate and BYPASS cleared under HDR, no request between')
+    case.invalidate()
+    case.profile(True)
+    send(every_set)
+    send(every_set)
+    case.drain()
+
+    # CTRL writes with no request between: the last value counts
+    case.note('BYPASS set and cleared again, no request between')
+    case.profile(False, bypass=True)
+    case.profile(False)
+    hits = case.cache.hits
+    send(ldr_set[:6])
+    send(ldr_set[:6])
+    expect(case.cache.hits > hits, 'hits after BYPASS was cleared again')
+    case.note('BYPASS cleared and set again, no request between')
+    case.profile(False)
+    case.profile(False, bypass=True)
+    send(ldr_set[:6])
+    send(ldr_set[:6])
+    case.drain()
+
+    # random stretch over few blocks
+    case.note('first of the 160 random operations')
+    hot = quads(plain, 8) + quads(mixed, 6) + seams
+    for _ in range(160):
+        draw = rng.random()
+        if draw < 0.04:
+            case.invalidate()
+        elif draw < 0.12:
+            case.profile(rng.random() < 0.5, bypass=rng.random() < 0.5)
+        elif draw < 0.14:
+            case.drain()
+        elif draw < 0.16:
+            case.pause(rng.randint(1, 40))
+        else:
+            send([rng.choice(hot)])
+    case.profile(False)
+    case.drain()
+    return case
+
+
+def case_bypass_pending():
+    case = Case('bypass_pending', 1102, """
+CTRL writes that set or clear BYPASS while a miss is pending, for an L1 that
+answers slowly. A request R misses and its block is held back. A request
+accepted behind R before the CTRL write arrives is served under the old
+value: a cached block hits although BYPASS is set by then, or misses although
+BYPASS has been cleared. The first request accepted after the write clears the
+cache. Then a two-pass quad (slots 0 and 1 in bank 0 at different indices)
+whose first pass misses: the write arrives while that pass waits, and the
+second pass, over a cached block, still hits with BYPASS newly set, or still
+misses with BYPASS newly cleared. The corner quad of four passes does the same
+with three cached blocks. Last, invalidates meet BYPASS while a miss is
+pending: an invalidate alone leaves BYPASS set, and an invalidate with a CTRL
+write and no request between them clears the cache once.
+""")
+    rng = case.rng
+
+    def block(field, index, bank, kind='ldr'):
+        tag = ((0x7E000 + field) << 8) | (index << 2) | bank
+        if tag not in case.memory:
+            case.add_block(tag, make_block(rng, 0, kind), 0, kind)
+        return tag
+
+    def quad(first, second=None, fmt=None):
+        tags = [first, case.junk_tag(), case.junk_tag(), case.junk_tag()]
+        if second is not None:
+            tags[1] = second
+        if fmt is None:
+            fmt = rng.getrandbits(1)
+        case.request(fmt, 0, rng.randrange(4), rng.randrange(4), int(second is not None),
+                     rng.randrange(4), rng.randrange(4), 0, tags)
+
+    def outcome(action, hits, misses, text):
+        before = case.cache.hits, case.cache.misses
+        action()
+        expect((case.cache.hits - before[0], case.cache.misses - before[1]) == (hits, misses), text)
+
+    cached = block(1, 9, 1)
+    held = [block(2 + n, 3, 0) for n in range(8)]
+    partner = block(20, 17, 0)
+
+    # a request queued behind a pending miss keeps the old value
+    case.note('BYPASS set while a miss is pending, one request queued behind it')
+    quad(cached)
+    case.drain()
+    outcome(lambda: quad(held[0]), 0, 1, 'the held request misses')
+    outcome(lambda: quad(cached), 1, 0, 'the queued request hits under the old value')
+    case.profile(False, bypass=True)
+    outcome(lambda: quad(cached), 0, 1, 'the marked request misses')
+    outcome(lambda: quad(cached), 0, 1, 'BYPASS is in force')
+    case.drain()
+
+    case.note('BYPASS cleared while a miss is pending, one request queued behind it')
+    outcome(lambda: quad(held[1]), 0, 1, 'the held request misses')
+    outcome(lambda: quad(cached), 0, 1, 'the queued request still misses under BYPASS')
+    case.profile(False)
+    outcome(lambda: quad(cached), 0, 1, 'the marked request misses after the clear')
+    outcome(lambda: quad(cached), 1, 0, 'BYPASS is off')
+    case.drain()
+
+    # the change arrives between the passes of one quad
+    case.note('BYPASS set while the first pass of a two-pass quad waits')
+    quad(partner)
+    case.drain()
+    outcome(lambda: quad(held[2], partner), 1, 1, 'the second pass hits under the old value')
+    expect(case.cache.pass_counts[-1] == 2, 'two passes')
+    case.profile(False, bypass=True)
+    outcome(lambda: quad(partner), 0, 1, 'BYPASS after the two-pass quad')
+    case.drain()
+
+    case.note('BYPASS cleared while the first pass of a two-pass quad waits')
+    outcome(lambda: quad(held[3], partner), 0, 2, 'the second pass still misses under BYPASS')
+    case.profile(False)
+    outcome(lambda: quad(partner), 0, 1, 'the marked request misses')
+    outcome(lambda: quad(partner), 1, 0, 'BYPASS is off after the two-pass quad')
+    case.drain()
+
+    # four passes, three of them over cached blocks
+    case.note('BYPASS set while the first pass of the four-pass corner waits')
+    corner = [held[4], block(30, 33, 0), block(31, 34, 0), block(32, 35, 0)]
+    for tag in corner[1:]:
+        quad(tag)
+    case.drain()
+    outcome(lambda: case.request(1, 0, 3, 0, 1, 3, 0, 1, corner), 3, 1,
+            'the later passes of the corner hit under the old value')
+    expect(case.cache.pass_counts[-1] == 4, 'four passes')
+    case.profile(False, bypass=True)
+    outcome(lambda: case.request(0, 0, 3, 0, 1, 3, 0, 1, corner), 0, 4, 'the corner under BYPASS')
+    case.drain()
+
+    # invalidates meet BYPASS
+    case.note('invalidate alone while a miss is pending under BYPASS')
+    outcome(lambda: quad(held[5]), 0, 1, 'the held request misses')
+    case.invalidate()
+    outcome(lambda: quad(cached), 0, 1, 'BYPASS kept over an invalidate')
+    outcome(lambda: quad(cached), 0, 1, 'BYPASS kept over an invalidate, again')
+    case.drain()
+
+    case.note('invalidate and BYPASS cleared, no request between, a miss pending')
+    outcome(lambda: quad(held[6]), 0, 1, 'the held request misses')
+    case.invalidate()
+    case.profile(False)
+    outcome(lambda: quad(cached), 0, 1, 'the marked request misses')
+    outcome(lambda: quad(cached), 1, 0, 'BYPASS is off after the invalidate')
+    case.drain()
+
+    case.note('BYPASS set under HDR and an invalidate, no request between, a miss pending')
+    hdr = block(40, 12, 2, 'void_hdr')
+    outcome(lambda: quad(held[7]), 0, 1, 'the held request misses')
+    case.profile(True, bypass=True)
+    case.invalidate()
+    outcome(lambda: quad(hdr, fmt=1), 0, 1, 'HDR block under BYPASS')
+    outcome(lambda: quad(hdr, fmt=1), 0, 1, 'HDR block under BYPASS, again')
+    case.profile(False)
+    case.drain()
+    return case
+
+
+def without_bypass(case):
+    """The case's texels again from a fresh model with every BYPASS bit clear."""
+    cache = Cache(case.memory)
+    for fields, tags in case.ops:
+        op = fields[0]
+        if op == OP_REQUEST:
+            cache.request(fields[1], fields[2] & 15, *fields[3:], tags)
+        elif op == OP_INVALIDATE:
+            cache.invalidate()
+        elif op in (OP_PROFILE_LDR, OP_PROFILE_HDR):
+            cache.set_profile(op - OP_PROFILE_LDR)
+        elif op in (OP_BYPASS_LDR, OP_BYPASS_HDR):
+            cache.set_profile(op - OP_BYPASS_LDR)
+    expect(cache.pair_log == case.cache.pair_log,
+           '{}: texels differ from those with BYPASS clear'.format(case.name))
+    expect(cache.counters()[1] + cache.counters()[2] == case.cache.counters()[1]
+           + case.cache.counters()[2], '{}: block lookups differ'.format(case.name))
+
+
 def check_written(name):
     """Read a written case back and recompute its texels without the cache model.
 
@@ -865,6 +1130,8 @@ def check_written(name):
         fields = [(word >> (144 + 4 * i)) & 0xF for i in range(8, -1, -1)]
         if op in (OP_PROFILE_LDR, OP_PROFILE_HDR):
             profile = op - OP_PROFILE_LDR
+        if op in (OP_BYPASS_LDR, OP_BYPASS_HDR):
+            profile = op - OP_BYPASS_LDR
         if op != OP_REQUEST:
             continue
         requests += 1
@@ -895,9 +1162,11 @@ def check_written(name):
 def main():
     builders = [case_workload, lambda: case_random('random1', 201, 14),
                 lambda: case_random('random2', 202, 15), case_seams, case_special, case_dr7,
-                case_reset_a, case_reset_b, case_unusual, case_formats]
+                case_reset_a, case_reset_b, case_unusual, case_formats, case_bypass,
+                case_bypass_pending]
     for build in builders:
         case = build()
+        without_bypass(case)
         case.write()
         check_written(case.name)
         counters = case.cache.counters()
