@@ -164,8 +164,10 @@ write_report $out_dir/edit_before.txt
 # REPAIR
 # Only the new cells, their nets and what repair adds may change: every 1.0
 # cell and every net that the edits left alone is marked dont_touch, so the
-# resizer works on the new paths alone.
+# resizer works on the new paths alone. The edited nets have no wires yet,
+# so repair works on placement estimates, which give them their length.
 global_route -start_incremental
+estimate_parasitics -placement
 set marked_cells [lmap inst $kept { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
 set marked_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
 set frozen_nets [lmap net [$block getNets] {

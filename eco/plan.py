@@ -260,7 +260,7 @@ def search(netlist, candidates, values, want, label):
             found.append((net, False))
     if not found:
         raise SystemExit('{}: no net with that function'.format(label))
-    return found[0]
+    return found
 
 
 def bit(values, net, lane):
@@ -329,6 +329,9 @@ def main():
     chains = read_chains(chains_in)
     for name, twin in TWINS:
         master, pins = netlist.cells[twin]
+        # The database keeps the brackets of a register's name escaped, as
+        # the 1.0 registers have them, so that the timer reads one name.
+        instance = name.replace('[', '\\[').replace(']', '\\]')
         data = cloner.clone(pins['D'])
         chain = next(c for c in chains if twin in c[2])
         members = chain[2]
@@ -337,7 +340,7 @@ def main():
             raise SystemExit('{} ends its chain'.format(twin))
         following = members[position + 1]
         scan_net = netlist.cells[following][1]['SI']
-        edits.cell(master, {'CLK': pins['CLK'], 'SE': pins['SE'], 'D': data, 'SI': scan_net, 'QN': outputs[name]}, name)
+        edits.cell(master, {'CLK': pins['CLK'], 'SE': pins['SE'], 'D': data, 'SI': scan_net, 'QN': outputs[name]}, instance)
         edits.move(following, 'SI', outputs[name])
         members.insert(position + 1, name)
         report.append('register {} beside {}: clock net {}, chain {} ({}) after it'.format(
@@ -373,10 +376,10 @@ def main():
             want_hit |= (is_valid & equal) << lane
         candidates = netlist.forward(address, 10)
         try:
-            net, positive = search(netlist, candidates, values, want_valid, 'valid of bank {}'.format(bank))
+            net, positive = search(netlist, candidates, values, want_valid, 'valid of bank {}'.format(bank))[0]
             what = 'valid'
         except SystemExit:
-            net, positive = search(netlist, netlist.forward(expect, 10), values, want_hit, 'hit of bank {}'.format(bank))
+            net, positive = search(netlist, netlist.forward(expect, 10), values, want_hit, 'hit of bank {}'.format(bank))[0]
             what = 'hit'
         loads = list(netlist.loads[net])
         gated = edits.gate('AND2x2', {'A': net, 'B': force_low}) if positive else \
@@ -403,7 +406,10 @@ def main():
             want_reset |= (1 - bit(values, 'presetn', lane)) << lane
         else:
             want_reset |= (1 - bit(values, reset_flop, lane)) << lane
-    reset, positive = search(netlist, netlist.forward([reset_flop], 4), values, want_reset, 'APB reset')
+    # The reset reaches every APB register through a buffer tree, so the
+    # read logic takes the copy with the fewest loads.
+    found = search(netlist, netlist.forward([reset_flop], 4), values, want_reset, 'APB reset')
+    reset, positive = min(found, key=lambda item: (len(netlist.loads.get(item[0], [])), item[0]))
     report.append('APB reset: net {} ({})'.format(reset, 'true' if positive else 'inverted'))
     buffered = {port: port_buffer(netlist, port) for port in ports if port.startswith('apb_')}
     address_high = [edits.gate('OR5x1', dict(zip('ABCDE', [buffered['apb_paddr[{}]'.format(i)] for i in bits])))
