@@ -389,3 +389,100 @@ Writing them forced these decisions, which the RTL follows:
   second form. The first form is covered by ``test=seams`` only.
 * The quad's output needs no lane mask, because with one or two lanes every
   group is full once its last pass has arrived.
+
+Release 1.1: cache bypass as an ECO
+-----------------------------------
+
+Release 1.1 adds CTRL.BYPASS (the Keflavik-TXD interface, section
+Registers). We make the change the way a change after sign-off is made. The
+1.0 RTL, constraints and layout scripts stay as they are, so make still
+rebuilds and signs off both 1.0 databases. The RTL change is
+``eco/rtl.patch`` and the testbench change ``eco/tb.patch``, which make
+applies to a copy of ``rtl/`` and ``tb/`` under ``build/eco/src``. The
+netlist change is a scripted stage on the 1.0 final database of each
+revision, with its own sign-off configuration ``keflavik_txd_eco.toml``
+(``keflavik_txd_eco`` and ``keflavik_txd_eco_narrow``).
+
+The patched RTL adds seven registers and one gate term:
+
+============================== ================================ =====================
+Register                       Twin in release 1.0              Clock
+============================== ================================ =====================
+``u_apb.bypass``               ``u_apb.profile``                ``pclk``
+``u_apb.bypass_value``         ``u_apb.profile_value``          ``pclk``
+``u_counters.bypass_value``    ``u_counters.profile_value``     counters' gate
+``u_intake.mark_bypass``       ``u_intake.mark_profile``        intake's gate
+``u_intake.entry[0][170]``     ``u_intake.entry[0][169]``       intake's gate
+``u_intake.entry[1][170]``     ``u_intake.entry[1][169]``       intake's gate
+``u_lookup.bypass``            ``u_lookup.profile``             lookup's gate
+============================== ================================ =====================
+
+Each BYPASS register does to its bit what its PROFILE twin does to
+PROFILE, in the same unit and on the same enable. The gate term makes each
+bank's entry look invalid to a pass that is not a replay while BYPASS is
+set, and a CTRL read returns BYPASS in bit 1.
+
+ECO stage
+~~~~~~~~~
+
+``eco/plan.py`` works out the edits on the 1.0 routed netlist, and
+``eco/edit.tcl`` applies them to the 1.0 final database:
+
+* Each new register is a copy of its twin's cell, on its twin's clock net
+  and scan enable. The twin sits behind its own unit's root clock gate, so
+  the copy is clocked from a leaf of its own unit and clock, never from the
+  nearest leaf (DR-24). Its next-state logic is a copy of the twin's: every
+  gate between the twin's D pin and the twin's own output or data input is
+  copied once, with the PROFILE registers and ``apb_pwdata[0]`` swapped for
+  the BYPASS registers and ``apb_pwdata[1]``.
+* Each new register joins its twin's scan chain right after the twin, so
+  the ``pclk`` registers join chain 15 and the others the ``clk`` chain of
+  their twin (chain 7 in both revisions). The chain file of the ECO lists
+  them, and the scan shift check runs through the lengthened chains.
+* Synthesis keeps no net names inside the logic, and for bank 0 it merged
+  the valid bit into the tag compare. The script therefore finds each
+  bank's valid bit, and failing that its hit, by function: it simulates the
+  nets near the bank's address registers on 512 random vectors and takes
+  the one that equals the reference function or its inverse. The same
+  search finds the APB reset, whose copy with the fewest loads feeds the
+  CTRL read. One AND or OR gate per bank then takes the net's loads.
+* New cells start at the mean place of the cells they share nets with, and
+  are legalized with every 1.0 cell locked. Fill within a few microns is
+  taken out first and put back by the 1.0 fill step.
+* Repair runs with every 1.0 cell and every untouched net marked
+  dont_touch, so it works on the new paths alone. Hold is repaired in the
+  functional and the shift mode at once, with the 1.0 margin of 10 ps.
+* The edited nets lose their wires. In a scratch copy of the database every
+  clock net that the edits did not touch becomes a special net with fixed
+  shapes, and the router takes the rest (DR-25). Only the routed nets'
+  wiring is spliced back into the DEF written before the scratch step, so
+  the held clock nets keep their 1.0 wiring exactly. The four clock leaves
+  that gained a register are routed anew.
+* The 1.0 fill step and GDS stream follow unchanged.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO's own targets are goals on the figures of the sign-off's ``frozen``
+check, taken against the 1.0 final database of the same revision.
+
+================== ====== ===================================================
+Figure             Bound  Derivation
+================== ====== ===================================================
+``cells_added``    70     46 cells of the edit list (45 in the narrow
+                          revision, whose copied logic has one buffer less),
+                          and at most three repair or hold buffers for each
+                          of the seven new registers
+``cells_removed``  0      the edits only add cells
+``cells_moved``    0      every 1.0 cell is locked around each legalization
+``cells_resized``  0      every 1.0 cell is dont_touch during repair
+``nets_rerouted``  400    1.5 times the 264 nets that the trial ECO of
+                          the narrow revision rewired or added (run 24,
+                          the larger of the two), rounded up
+================== ====== ===================================================
+
+The bound on rerouted nets is not taken from the edited nets. In the trial,
+the edits took the wires of 117 nets in the narrow revision, and the router
+rewired 211 nets of release 1.0 and added 53, because it moves untouched
+neighbours to make room (DR-25). The clock nets are held, so none of those
+is a clock net except the four leaves that gained a register.

@@ -27,6 +27,30 @@ start = "$start_dir/final.def"
 keep = ["pins", "outline", "placement"]
 reason = "the ECO starts from the 1.0 final database of the same revision, fill included"
 
+# ECO TARGETS
+# Bounds on the frozen check's figures, derived in the plan (section
+# Release 1.1, ECO targets). The bound on rerouted nets comes from the trial
+# ECO of run 24, because the router also rewires untouched neighbours.
+[[goal]]
+figure = "cells_added"
+max = 70
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
 # COMMITTED VIEWS
 # The abstract and the timing views at SS, TT and FF of each revision of
 # release 1.1, as make eco-handoff writes them from the ECO's final database.
