@@ -46,6 +46,8 @@ $(ECO_BUILD)/stage_stamps/$(1).hash: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# The 1.0 finish stage writes the netlist beside the final DEF.
+$(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def ;
 $(eval $(call eco_stamp,plan,eco/plan.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.txt,))
 $(ECO_LAYOUT)/edits.tcl: $(ECO_BUILD)/stage_stamps/plan.hash
 	@mkdir -p $(@D)
@@ -153,10 +155,11 @@ eco-views: $(ECO_COMMITTED_VIEWS)
 
 # SIGN-OFF OF THE ECO
 # The whole sign-off of the ECO layout, then the project's own checks on it.
+# SIGNOFF_FLAGS=--release makes it the release run.
 ECO_SIGNOFF_VARS = -D start_dir=$(LAYOUT_DIR) -D layout_dir=$(ECO_LAYOUT) -D handoff_dir=$(ECO_HANDOFF) \
   $(if $(filter narrow,$(REVISION)),-D revision=_narrow)
 eco-signoff: $(ECO_LAYOUT)/final.gds $(ECO_SYNTH)/$(TOP).v $(ECO_COMMITTED_VIEWS) eco-src
-	signoff run $(ECO_SIGNOFF) $(ECO_SIGNOFF_VARS) -j $(THREADS) --out $(ECO_BUILD)/signoff
+	signoff run $(ECO_SIGNOFF) $(ECO_SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff
 	$(MAKE) --no-print-directory eco-own-checks
 
 # The 1.0 scripts, pointed at the ECO's folders. The starting utilization is
