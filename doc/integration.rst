@@ -15,6 +15,49 @@ the base revision and run 20 for the narrow one. Each table names its run.
 Release 1.0 (run 23) rebuilt both layouts byte for byte, and its sign-off,
 own checks and read-back of the views gave the same figures.
 
+Release 1.1
+-----------
+
+Release 1.1 adds CTRL.BYPASS (the Keflavik-TXD interface, section Cache
+bypass) as an ECO on the final layouts of both 1.0 revisions. The outline,
+pins, grid and every 1.0 cell's place are unchanged, so everything in this
+note holds for release 1.1 except what this section gives. The 1.1 figures
+come from run 24, whose second build release 1.1 rebuilds byte for byte
+(run 25).
+
+* Use the 1.1 views under ``views/keflavik_txd_eco`` and
+  ``views/keflavik_txd_eco_narrow``, which ``make eco-handoff`` writes from
+  the ECO's final database. The cell in each is still ``keflavik_txd``.
+* ``apb_pwdata[1]`` is now read (CTRL.BYPASS). The views give it setup and
+  hold arcs, and only ``apb_pwdata[31:2]`` and ``apb_paddr[1:0]`` drive
+  nothing.
+* Chain 7 has 800 flops and chain 15 has 58, in both revisions. Chain 7
+  gained five ``clk`` registers and no longer inverts, and chain 15 gained
+  the two ``pclk`` registers and still does not invert. The ECO writes the
+  new order to ``scan_chains.txt`` in its layout folder.
+* The clock insertion moved by at most 4.3 ps, because the four clock
+  leaves that gained a register were routed again. Every other clock net
+  keeps its 1.0 wiring.
+
+====================== ============= ============= ============= =============
+Figure, SS             Base 1.0      Base 1.1      Narrow 1.0    Narrow 1.1
+                       (run 19)      (run 24)      (run 20)      (run 24)
+====================== ============= ============= ============= =============
+``clk`` insertion      310.7 ps      311.5 ps      300.2 ps      301.6 ps
+``pclk`` insertion     245.2 ps      246.4 ps      212.2 ps      216.5 ps
+``clk`` port skew,     5.6 ps        5.4 ps        8.5 ps        8.9 ps
+functional
+``clk`` port skew,     10.8 ps       13.9 ps       21.7 ps       22.9 ps
+shift
+====================== ============= ============= ============= =============
+
+The parent balances its tree to the 1.1 insertion of the revision it
+instantiates. The read-back of the 1.1 views (``make eco-handoff``) passed
+every check in both revisions. Their largest port differences from flat
+timing equal the 1.0 ones in the table of section Checks of the views, or
+differ by 0.1 ps. The equivalence step of the read-back compares the
+routed netlist with the patched RTL.
+
 Outline and origin
 ------------------
 
