@@ -18,6 +18,25 @@ keflavik_txd,setup_slack_ns,0.026683
 keflavik_txd,synth_cells,59611
 keflavik_txd,timed_endpoints,57143
 keflavik_txd,wire_length_um,803418
+keflavik_txd_eco,bench_busy_end_ns,2529.32
+keflavik_txd_eco,bench_busy_start_ns,2080.95
+keflavik_txd_eco,bench_hit_latency_cycles,10
+keflavik_txd_eco,bench_hit_texels_per_clock,2
+keflavik_txd_eco,bench_idle_end_ns,6487.68
+keflavik_txd_eco,bench_idle_start_ns,4611.68
+keflavik_txd_eco,cell_area_um2,10645.9
+keflavik_txd_eco,core_area_um2,14977.1
+keflavik_txd_eco,die_area_um2,46429
+keflavik_txd_eco,excepted_endpoints,238
+keflavik_txd_eco,exceptions,18
+keflavik_txd_eco,hold_slack_ns,0.009455
+keflavik_txd_eco,max_delays_ns,0.938
+keflavik_txd_eco,period_ns,0.938
+keflavik_txd_eco,power_mw,78.0511
+keflavik_txd_eco,setup_slack_ns,0.025581
+keflavik_txd_eco,synth_cells,60391
+keflavik_txd_eco,timed_endpoints,57171
+keflavik_txd_eco,wire_length_um,804655
 keflavik_txd_narrow,bench_busy_end_ns,2529.32
 keflavik_txd_narrow,bench_busy_start_ns,2080.95
 keflavik_txd_narrow,bench_hit_latency_cycles,10
