@@ -46,8 +46,12 @@ $(ECO_BUILD)/stage_stamps/$(1).hash: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# The 1.0 finish stage writes the netlist beside the final DEF.
+# The 1.0 finish stage writes the netlist beside the final DEF. The own
+# checks of the ECO run make with LAYOUT_DIR in build/eco, where the rule
+# must not apply, or their inputs would start the ECO stages.
+ifeq ($(filter $(ECO_DIR)/%,$(LAYOUT_DIR)),)
 $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def ;
+endif
 $(eval $(call eco_stamp,plan,eco/plan.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.txt,))
 $(ECO_LAYOUT)/edits.tcl: $(ECO_BUILD)/stage_stamps/plan.hash
 	@mkdir -p $(@D)
@@ -166,8 +170,13 @@ eco-signoff: $(ECO_LAYOUT)/final.gds $(ECO_SYNTH)/$(TOP).v $(ECO_COMMITTED_VIEWS
 # that of the 1.0 floorplan, which the ECO keeps.
 ECO_OWN = $(MAKE) --no-print-directory SIGNOFF=$(ECO_SIGNOFF) SIGNOFF_VARS="$(ECO_SIGNOFF_VARS)" BUILD=$(ECO_BUILD) \
   LAYOUT_DIR=$(ECO_LAYOUT) VERIFY_DIR=$(ECO_BUILD)/verify TARGET_FLOORPLAN=$(LAYOUT_DIR)/floorplan.def
-eco-own-checks:
+.PHONY: eco-power-windows eco-layout-checks
+eco-own-checks: eco-power-windows eco-layout-checks
+
+eco-power-windows:
 	$(ECO_OWN) power-windows
+
+eco-layout-checks:
 	$(ECO_OWN) reset-xcheck-routed
 	$(ECO_OWN) scan-shift SCAN_NETLIST=$(ECO_LAYOUT)/final.v
 	$(ECO_OWN) targets
