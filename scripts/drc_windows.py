@@ -2,7 +2,8 @@
 """usage: drc_windows.py DIE_WIDTH DIE_HEIGHT COLUMNS ROWS DRC_FOLDER...
 
 Counts the distinct windows that the sign-off's DRC deck ran on, over the
-drc folders of several runs. Each window GDS holds, whole, every shape and
+drc folders of several runs, or gives a lower bound where two windows of a
+run fall on one place. Each window GDS holds, whole, every shape and
 cell that comes near one window of a grid of COLUMNS by ROWS over the die.
 The window is found from the span of the small cells in it, or where it
 holds none (over a macro), from the span of the shapes no larger than a
@@ -39,16 +40,20 @@ def main():
     columns, rows = int(sys.argv[3]), int(sys.argv[4])
     width, height = die_width / columns, die_height / rows
     seen = set()
+    bound = False
     for folder in sys.argv[5:]:
         paths = sorted(glob.glob(os.path.join(folder, 'window*.gds')))
         if not paths:
             raise SystemExit('{}: no window GDS'.format(folder))
         keys = {window_key(path, width, height) for path in paths}
+        # A window with few cells can be placed in its neighbour's square, so
+        # two windows may share a place. The count is then a lower bound.
         if len(keys) != len(paths):
-            raise SystemExit('{}: {} windows map to {} places'.format(folder, len(paths), len(keys)))
+            bound = True
+            print('{}: {} windows map to {} places'.format(folder, len(paths), len(keys)))
         print('{}: {} windows, {} not seen before'.format(folder, len(keys), len(keys - seen)))
         seen |= keys
-    print('distinct windows {} of {}'.format(len(seen), columns * rows))
+    print('distinct windows {}{} of {}'.format('at least ' if bound else '', len(seen), columns * rows))
 
 
 if __name__ == '__main__':
