@@ -22,6 +22,8 @@ Run Stage                   WNS (ps)  TNS (ps) Hold (ps) Overflow DRC   Cell are
 18  narrow revision, fill   +31.7     0.0      +10.2     0        0     10,609.9
 19  base, fill              +28.6     0.0      +9.5      0        0     10,639.4
 20  narrow, fill            +28.7     0.0      +10.7     0        0     10,582.4
+24  ECO, base, fill         +28.2     0.0      +9.5      n/a      0     10,646.1
+24  ECO, narrow, fill       +28.6     0.0      +10.5     n/a      0     10,588.9
 === ======================= ========= ======== ========= ======== ===== ==========
 
 === ======================= ====================================================
@@ -56,6 +58,12 @@ Run Check                   Result
     back
 23  release 1.0             release runs of both revisions SIGNOFF PASS;
                             own checks and hand-off read-back pass
+24  trial of the cache      first build failed ``electrical``, ``parasitics``
+    bypass ECO              and ``frozen``; second build passes every check
+                            run on it, bound of 400 rerouted nets set
+25  release 1.1             release runs of both ECO revisions SIGNOFF PASS,
+                            own checks and read-back pass; 1.0 base SIGNOFF
+                            PASS again, 1.0 narrow whole run incomplete
 === ======================= ====================================================
 
 Run 1's slack is synthesis's own layout estimate, and its cell area is the
@@ -110,6 +118,12 @@ Records:
   back against the layout it came from.
 * ``23_release.rst``: release 1.0, its four sign-off runs, own checks and the
   checksums of every hand-off file.
+* ``24_eco_trial.rst``: the two builds of the release 1.1 ECO on both
+  revisions, what the first failed, and the figures of the second.
+* ``25_release.rst``: release 1.1, the release runs of both ECO revisions,
+  the 1.0 revisions signed off again from the same clone, own checks,
+  read-back, further DRC windows and the checksums of every 1.1 hand-off
+  file.
 
 ``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
 role), drawn by
