@@ -195,7 +195,8 @@ DR-24 high     New flops of a netlist ECO hung on    Each new flop is clocked by
                branch missed the edge at which the   of that clock.                        hold in mode shift, clocks with
                value arrived while the intake was                                          the port-register skew) and the
                idle. APB-side flops could land on a                                        scan shift check through the
-               ``clk`` leaf. A ``pclk`` flop joined                                        lengthened chains.
+               ``clk`` leaf. A ``pclk`` flop joined                                        lengthened chains, runs 24 and
+                                                                                           25.
                to a ``clk`` chain broke shift hold
                by 38 to 52 ps at FF, hidden by the
                clock-to-clock hold exception of the
@@ -203,10 +204,11 @@ DR-24 high     New flops of a netlist ECO hung on    Each new flop is clocked by
                zero-delay scan shift simulation. An
                intake flop on a bank gate's leaf
                broke the port-register skew bound.
-DR-25 medium   A bound on rerouted nets taken from   Clock nets are held during the ECO    Trial ECO run for the bound, then
-               the edited nets alone fails when the  route. The bound on rerouted nets     ECO sign-off of both revisions
-               router also reroutes untouched        comes from a trial ECO run. Insertion (clocks, insertion delay and port
-               neighbours. Rerouted clock trunks     delay and skew are measured again and skew measured again).
+DR-25 medium   A bound on rerouted nets taken from   Clock nets are held during the ECO    Trial ECO run for the bound (run
+               the edited nets alone fails when the  route. The bound on rerouted nets     24), then ECO sign-off of both
+               router also reroutes untouched        comes from a trial ECO run. Insertion revisions (frozen goals, clocks,
+               neighbours. Rerouted clock trunks     delay and skew are measured again and insertion delay and port skew
+                                                                                           measured again), run 25.
                move the insertion delay and port     published for release 1.1.
                skew that the integration notes give
                to the parent.
@@ -235,7 +237,9 @@ error that each fault gives is listed in Top-level testbench, section
 Faults that the review runs must catch.
 
 For release 1.1, ``test=bypass`` and the other eleven runs passed in the
-function checks of the patched design, with 6 of 6 faults caught. That run
-is not yet recorded in runs/, so DR-23 stays open until it is. The ECO
-sign-off and the scan shift check named for DR-24, and the trial ECO run and
-sign-off named for DR-25, have not been run yet.
+function checks of the patched design, with 6 of 6 faults caught
+(``eco/README.rst``), and again in the release runs of both ECO revisions
+(run 25). The trial ECO (run 24) set the bound on rerouted nets. The release
+runs of run 25 judged equivalence, shift-mode hold, the clocks with their
+port-register skew and the frozen goals on both revisions, and the scan
+shift check ran through the lengthened chains of both.
