@@ -4,7 +4,7 @@ Run 16: make signoff from a clean checkout
 A fresh clone of commit ce93fb1 ran ``make signoff`` with 12 threads: the
 whole flow from the RTL to GDS (with the M5 straps of run 15), the whole
 sign-off, and then the project's own checks (``make own-checks``). The clone
-had no ``../shared`` beside it, so the sign-off's ``lock`` check was not
+had no locked limits beside it, so the sign-off's ``lock`` check was not
 applicable there; it passes in the project's own checkout.
 
 Sign-off

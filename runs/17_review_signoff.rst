@@ -6,7 +6,7 @@ commit adds the bench runs for the second review of the plan (run
 ``reset_profile`` and case formats, DR-19 to DR-22), the four-state reset
 check on the routed netlist, and the idle-power count of run 16. The RTL and
 the layout scripts are those of run 16, and the flow gave the same layout:
-every figure below equals run 16's. The clone had no ``../shared`` beside it,
+every figure below equals run 16's. The clone had no locked limits beside it,
 so the ``lock`` check was not applicable there.
 
 Sign-off
