@@ -86,6 +86,12 @@ eco-plan: $(ECO_LAYOUT)/edits.tcl
 eco-edit: $(ECO_LAYOUT)/held_route.def
 eco-layout: $(ECO_LAYOUT)/final.gds
 
+# The ECO layout with each added cell marked, and the list of added cells.
+.PHONY: eco-image
+eco-image: $(ECO_LAYOUT)/added_cells.png
+$(ECO_LAYOUT)/added_cells.png: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds scripts/eco_image.py
+	$(PYTHON_EXE) scripts/eco_image.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $@ > $(ECO_LAYOUT)/added_cells.txt
+
 # PATCHED RTL, SYNTHESIZED
 # Sign-off's equiv compares the edited netlist with this one, which nothing
 # else uses.
