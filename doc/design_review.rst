@@ -185,10 +185,11 @@ DR-23 high     A bypass meant to work around cache   BYPASS covers faults of the
                With a stuck bit in a data macro the  states. It forces the first read of   at all, the miss stream and
                replay returns the same wrong texel.  each pass to miss, and the replay is  texels match the model, whose
                With a stuck bit in a tag macro the   never forced to miss.                 texels equal those with BYPASS
-               replay misses again, and a replay                                           off, and a replay forced to miss
-               that the bypass also forced to miss                                         hangs the run until a wait limit
-               would ask for the same blocks without                                       of the bench or the watchdog
-               end.                                                                        fails it.
+               replay misses again, and a replay                                           off. A replay forced to miss
+               that the bypass also forced to miss                                         fails it with a wrong miss
+               would ask for the same blocks without                                       request (planted fault
+               end.                                                                        ``bypass_replay_forced``, run
+                                                                                           26).
 DR-24 high     New flops of a netlist ECO hung on    Each new flop is clocked by its own   ECO sign-off of both revisions
                the nearest clock leaf. A core-side   clock behind its own unit's root      (equivalence of the edited
                BYPASS flop on the intake's gated     gate, and is joined to a scan chain   netlist with the patched RTL,

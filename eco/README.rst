@@ -131,8 +131,8 @@ control logic, against bars of 26 and 14. Two
 control mutants were proved to change no output and replaced, and one was
 set aside by the sign-off's rule and replaced (99, the ``~ready`` term of the
 intake's gate enable, a survivor of release 1.0). None of the 50 mutants lies
-in the logic that release 1.1 adds, which is why the copies below were
-broken by hand.
+in the logic that release 1.1 adds, which is why faults were planted in it
+(section Planted faults in the new logic).
 
 ============== ======================================================================
 Mutant         Change, and why no port shows it
@@ -162,36 +162,46 @@ Mutant 112 rests on reading the RTL and on one comparison: with ``+verbose``
 the twelve runs printed the same miss requests and texel pairs, at the same
 times, with and without it (Verilator, same build options as above).
 
-Runs against broken RTL
------------------------
+Planted faults in the new logic
+-------------------------------
 
-The bench was built with Verilator, with the options of the sign-off's bench
-check, on the patched RTL and on seven copies of it, each broken by hand outside
-the project (not kept). ``+test=bypass`` passes on the patched RTL and fails on each
-copy:
+Seven faults, each a patch in ``eco/faults/`` named by a ``[[fault]]`` entry of
+``signoff/keflavik_txd_eco.toml``, break one promise each of the interface
+note's section Cache bypass. Six change a line of ``eco/rtl.patch``; one
+changes the 1.0 line of ``rtl/txd_lookup.v`` that the patch builds on. The
+sign-off's ``faults`` check applies each to a copy of the project, runs
+``make eco-src`` and the bench, and passes when ``+test=bypass`` fails.
 
-=========================== ================================ =================================
-Copy                        Change                           First error of ``+test=bypass``
-=========================== ================================ =================================
-replay forced to miss       ``force_miss = bypass``, without unexpected miss requests for the
-                            ``~second_replay``               blocks of the first request under
-                                                             BYPASS, then requests are not
-                                                             accepted
-BYPASS on arrival           lookup loads BYPASS at every     wrong miss requests in case bypass
-                            edge from the value that last
-                            reached the core
-BYPASS at lookup            the marked request carries the   case bypass_pending: an expected
-                            value at its lookup instead of   miss request never came, HITS one
-                            the one it was accepted under    too high
-invalidate clears BYPASS    a marked invalidate alone        wrong miss requests in case bypass
-                            clears BYPASS
-misses not counted          MISSES does not count under      MISSES of case bypass is 145,
-                            BYPASS                           expected 341
-core reset clears CTRL[1]   the APB side clears BYPASS while CTRL reads 0 during the core
-                            it sees the core in reset        reset under BYPASS
-APB reset keeps CTRL[1]     BYPASS without its APB reset     CTRL reads 2 in the first cycle
-                                                             after the APB reset
-=========================== ================================ =================================
+=================================== ============================================== =============================================
+Patch                               Change                                         First error of ``+test=bypass``
+=================================== ============================================== =============================================
+``bypass_replay_forced``            ``force_miss = bypass``, without               miss request 16 of the run: expected tag
+                                    ``~second_replay`` (DR-23)                     00b400003, got 00b400026
+``bypass_taken_at_lookup``          the lookup takes the BYPASS value that last    case bypass_pending: 1 expected miss
+                                    reached the core, not the marked request's     requests never came
+``bypass_cleared_by_invalidate``    a marked INVALIDATE without a profile change   miss request 73 of the run: expected tag
+                                    clears BYPASS in the lookup                    00b400003, got 00b40002a
+``bypass_cleared_by_core_reset``    the APB side clears BYPASS while it sees the   CTRL in a core reset under BYPASS: read of
+                                    core in reset                                  000 gave 00000000, expected 00000002
+``bypass_kept_through_apb_reset``   BYPASS keeps its value through the APB reset   CTRL read in the first cycle after the APB
+                                                                                   reset gave data=00000002, expected 0
+``bypass_mark_dropped``             a profile change that arrives with no request  miss request 17 of the run: expected tag
+                                    accepted marks the next request with BYPASS    00b400003, got 00b40002a
+                                    cleared
+``bypass_misses_not_counted``       MISSES does not count under BYPASS             case bypass: MISSES is 145, expected 341
+=================================== ============================================== =============================================
+
+``signoff run signoff/keflavik_txd_eco.toml --only faults -j 4`` (run 26)
+gave ``PASS faults 13 of 13 items passed``: the six planted faults of
+release 1.0 and these seven, each failing only its named run (15 of the 16
+bench items passed in each). The first errors above are from that run's
+logs.
+
+Before these were kept, seven copies of the patched RTL were broken by hand
+outside the project and each failed ``+test=bypass``. Six of the seven
+changes are kept above; the seventh (the lookup loading BYPASS at every edge
+from the value that last reached the core) is not, and
+``bypass_mark_dropped`` is new.
 
 Runtimes
 --------

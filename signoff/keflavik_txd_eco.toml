@@ -194,3 +194,42 @@ fails = "bench:run/test=reset_profile"
 patch = "tests/faults/request_port_open_in_reset.patch"
 build = "make eco-src"
 fails = "bench:run/test=reset_profile"
+
+# Seven planted faults in the logic that release 1.1 adds, where no drawn
+# mutant lies: each breaks one promise of the interface note's section Cache
+# bypass, by a change to eco/rtl.patch or to the 1.0 source under it.
+
+[[fault]]
+patch = "eco/faults/bypass_replay_forced.patch"
+build = "make eco-src"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "eco/faults/bypass_taken_at_lookup.patch"
+build = "make eco-src"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "eco/faults/bypass_cleared_by_invalidate.patch"
+build = "make eco-src"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "eco/faults/bypass_cleared_by_core_reset.patch"
+build = "make eco-src"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "eco/faults/bypass_kept_through_apb_reset.patch"
+build = "make eco-src"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "eco/faults/bypass_mark_dropped.patch"
+build = "make eco-src"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "eco/faults/bypass_misses_not_counted.patch"
+build = "make eco-src"
+fails = "bench:run/test=bypass"
