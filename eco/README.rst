@@ -90,6 +90,19 @@ The BYPASS run
   sent again, while a MISSES read starts in the first ``pclk`` cycle after
   the release. The counters must then read 2 requests, no hit, 2 misses and
   8 texels.
+* Both resets at once under BYPASS. Two requests for one block miss under
+  BYPASS, then ``presetn`` and ``rst_n`` fall together; the core is released
+  20 ``clk`` cycles later and the APB side 20 ``pclk`` cycles after that. A
+  CTRL read in the first ``pclk`` cycle after the APB reset must give 0. A
+  request held from the core's release must not be accepted before the APB
+  reset ends, and must miss; the next request for the same block must hit,
+  so BYPASS was sent again at 0. The counters must then read 2 requests, 1
+  hit, 1 miss and 8 texels.
+  This step was seen to fail on a broken copy (run 26, not kept): with the
+  APB side's sent value made sticky (``bypass_value <= bypass |
+  bypass_value``) and the step run first, the second request after both
+  resets gave an unexpected miss request and the counters read 0 hits and 2
+  misses. In the full run that copy fails earlier, in case bypass.
 
 In both cases the texels expected under BYPASS are those that the reference
 model gives for the same requests with BYPASS clear, which the generator
@@ -226,7 +239,7 @@ What is not checked
   Each pending miss of case bypass_pending sees one change.
 * The streams and reset steps use LDR void-extent blocks read as UNORM8
   only. Other block kinds and formats under BYPASS come from the two cases.
-* BYPASS with ``test_mode`` high, and BYPASS through both resets at once.
+* BYPASS with ``test_mode`` high.
 * Reserved bits of CTRL, which the interface note does not define.
 * Faults of the bank macros under BYPASS (interface note, section Cache
   bypass), which the RTL simulation cannot inject.

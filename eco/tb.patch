@@ -184,7 +184,7 @@
      expect_read(ADDR_STATUS, 32'h3, 32'h0, 1'b0, 0, "STATUS after writes to other addresses");
      check_counters(0, 0, 0, "counters after writes to read-only addresses");
  
-@@ -2023,6 +2049,260 @@
+@@ -2023,6 +2049,314 @@
      probe_quad(same, same, 1'b0, 1'b1, after_colour, 64'h0, 1'b1, 1'b0, "after three changes, the last HDR");
    endtask
  
@@ -408,9 +408,62 @@
 +    check_counters(2, 0, 2, "counters after a core reset under BYPASS");
 +  endtask
 +
-+  // The bypass cases, then what the bench builds itself. Every request under
-+  // BYPASS would loop for ever if its replay were also forced to miss, and the
-+  // drain limit or the watchdog fails the run.
++  // Both resets at once under BYPASS, the core released first and the APB
++  // side 20 pclk cycles later. The APB reset clears BYPASS, so CTRL reads 0 in
++  // the first cycle after it, and of two requests for one block, the first
++  // held from the core's release, the first misses and the second hits. The
++  // first must not be accepted before the APB reset ends.
++  task automatic bypass_both_resets();
++    logic [35:0] tag;
++    logic [63:0] colour;
++    longint      release_cycle;
++    longint      apb_release_cycle;
++    int          waited;
++    write_ctrl(1'b0, 1'b1, "BYPASS before both resets");
++    wait_profile_taken("BYPASS before both resets");
++    tag = probe_tag(2'd1);
++    colour = ldr_colour(probe_serial);
++    memory[tag] = void_extent(1'b0, colour);
++    for (int round = 0; round < 2; round++)
++      probe_quad(tag, tag, 1'b0, 1'b0, unorm8_of(colour), 64'h0, 1'b1, 1'b0,
++                 "request under BYPASS before both resets");
++    apb_lock();
++    @(negedge pclk);
++    presetn = 1'b0;
++    @(negedge clk);
++    rst_n = 1'b0;
++    repeat (20)
++      @(posedge clk);
++    flush_expected("both resets under BYPASS");
++    @(negedge clk);
++    rst_n = 1'b1;
++    release_cycle = cycle;
++    apb_release_cycle = -1;
++    fork
++      hold_first_request(tag, unorm8_of(colour), 1'b0, release_cycle, waited,
++                         "request held after both resets under BYPASS");
++      begin
++        repeat (20)
++          @(posedge pclk);
++        @(negedge pclk);
++        presetn = 1'b1;
++        ctrl_profile = 1'b0;
++        apb_release_cycle = cycle;
++        first_access_after_apb_reset("both resets under BYPASS");
++        apb_unlock();
++      end
++    join
++    if (apb_release_cycle < 0 || accept_cycle[request_serial] <= apb_release_cycle)
++      fail($sformatf("both resets under BYPASS: request accepted at cycle %0d, before the APB reset ended at cycle %0d",
++                     accept_cycle[request_serial], apb_release_cycle));
++    probe_quad(tag, tag, 1'b0, 1'b0, unorm8_of(colour), 64'h0, 1'b0, 1'b0,
++               "second request after both resets, BYPASS cleared");
++    expect_read(ADDR_CTRL, 32'h3, 32'h0, 1'b0, 0, "CTRL after both resets under BYPASS");
++    check_counters(2, 1, 1, "counters after both resets under BYPASS");
++  endtask
++
++  // The bypass cases, then what the bench builds itself. A replay forced to
++  // miss would ask for its blocks again, which the miss stream check fails.
 +  task automatic test_bypass();
 +    string names[2];
 +    names = '{"bypass", "bypass_pending"};
@@ -440,12 +493,13 @@
 +    for (int apb_reset = 0; apb_reset < 2; apb_reset++)
 +      bypass_stream(apb_reset, apb_reset ? "APB reset under BYPASS" : "BYPASS under traffic");
 +    bypass_core_reset();
++    bypass_both_resets();
 +  endtask
 +
    // MAIN
    initial begin : watchdog
      if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
-@@ -2034,6 +2314,7 @@
+@@ -2034,6 +2368,7 @@
    end
  
    initial begin : main
@@ -453,7 +507,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 0.938;
      clk_skew_ns = period_ns / 4.0;
-@@ -2077,7 +2358,23 @@
+@@ -2077,7 +2412,23 @@
          miss_ready_percent = 70;
          l1_latency_min = 1;
          l1_latency_max = 40;
@@ -478,7 +532,7 @@
        end
        "seams", "special", "formats": begin
          l1_latency_min = 2;
-@@ -2091,6 +2388,7 @@
+@@ -2091,6 +2442,7 @@
          run_case_after("formats");
        end
        "dr7": test_dr7();
