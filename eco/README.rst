@@ -136,6 +136,11 @@ Workload figures           hit latency 10 cycles, 2.0 texels a clock
 The workload figures are those of release 1.0, measured with BYPASS clear.
 The coverage points excluded are the three of release 1.0.
 
+In run 26 the release runs of both ECO configurations, with the bench's
+step of both resets at once and the seven planted faults of the new logic,
+gave the same lines, branches and mutant figures, and ``faults`` passed 13
+of 13.
+
 Surviving mutants
 -----------------
 

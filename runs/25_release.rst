@@ -49,11 +49,13 @@ The whole run of the 1.0 narrow revision did not complete in this clone.
 The machine's out-of-memory killer stopped ``make signoff REVISION=narrow``
 three times while other whole runs went on beside it: after 9 checks at
 21:25, after 32 of its 34 checks at 22:34 (every one of them passed), and
-after 9 checks at 23:14, when we had marked it as the first to go so that
+after 9 checks at 23:14, when it had been marked as the first to go so that
 the ECO release runs were spared. The two checks that the second attempt
 had not reached were then run alone (``--only faults,record``): ``faults``
 passed 6 of 6, and ``record`` cannot run without the figures of the other
-checks. A fourth whole run was still going when this record was written.
+checks. A fourth whole run was still going when this record was written. It
+was later stopped unfinished; run 26 then completed the whole run in this
+clone (``SIGNOFF PASS``, 32 checks).
 The 1.0 narrow layout of the clone is byte for byte that of release 1.0, for
 which run 23 gave ``SIGNOFF PASS`` with the same configuration.
 
@@ -160,7 +162,7 @@ DRC windows
 -----------
 
 The sign-off's deck runs on a fifth of the windows of 10 um in each run, by
-its seed. We drew once more on both ECO layouts, with ``--seed 11``, each
+its seed. One more draw ran on both ECO layouts, with ``--seed 11``, each
 into a folder of its own:
 
 .. code-block:: text

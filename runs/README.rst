@@ -64,6 +64,9 @@ Run Check                   Result
 25  release 1.1             release runs of both ECO revisions SIGNOFF PASS,
                             own checks and read-back pass; 1.0 base SIGNOFF
                             PASS again, 1.0 narrow whole run incomplete
+26  release 1.1 completed,  1.0 narrow SIGNOFF PASS from the release clone;
+    checks extended         13 of 13 planted faults fail their runs; both ECO
+                            release runs SIGNOFF PASS again with them
 === ======================= ====================================================
 
 Run 1's slack is synthesis's own layout estimate, and its cell area is the
@@ -124,6 +127,9 @@ Records:
   the 1.0 revisions signed off again from the same clone, own checks,
   read-back, further DRC windows and the checksums of every 1.1 hand-off
   file.
+* ``26_release_checks.rst``: the 1.0 narrow revision signed off from the
+  release clone, seven planted faults and a bench step added to release
+  1.1's checks, both ECO release runs again, and more DRC windows.
 
 ``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
 role), drawn by

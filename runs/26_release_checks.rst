@@ -1,0 +1,144 @@
+Run 26: release 1.1 completed and its checks extended
+=====================================================
+
+Run 25 left one whole run of release 1.1 undone: ``make signoff
+REVISION=narrow`` of the 1.0 narrow revision in the release clone. This run
+completes it in the same clone, then adds tests to release 1.1 and signs off
+both ECO configurations again with them, in the same clone. The design, the
+layouts and the hand-off views of release 1.1 do not change.
+
+Everything below ran in the clone of run 25 (built with 7 threads), brought
+forward by fast-forward pulls, except where a step names the project's own
+checkout. No pull changed an input of the 1.0 build or of the ECO stage.
+
+Steps, in order:
+
+#. ``make signoff REVISION=narrow THREADS=7`` at 0c0317b, alone but for two
+   DRC draws of 3 threads each (below). It rebuilt nothing: the clone's 1.0
+   narrow layout is byte for byte that of release 1.0.
+#. Further DRC draws on both ECO layouts (``--only drc --seed 12``, 3
+   threads each, each into a folder of its own).
+#. In the project's own checkout: the ``faults`` check of the ECO
+   configuration with seven new planted faults, and the bench with a new
+   step of ``test=bypass``, each seen to fail once on a broken copy.
+#. ``make eco-signoff SIGNOFF_FLAGS=--release THREADS=7`` and ``make
+   eco-signoff REVISION=narrow SIGNOFF_FLAGS=--release THREADS=7`` at
+   f65a6f5, side by side. Each rebuilt nothing but the patched source copy
+   (its testbench patch had changed) and the ECO plan's script, which came
+   out byte for byte as before.
+
+1.0 narrow revision
+-------------------
+
+.. code-block:: text
+
+   make signoff REVISION=narrow THREADS=7      SIGNOFF PASS keflavik_txd_narrow: 32 passed; not applicable: antenna, levels
+   PASS  faults       6 of 6 items passed, 468 s
+   PASS  record       21 of 21 items passed, 0 s
+   own checks: reset_xcheck rtl, netlist and routed pass; scan_shift pass, 16 chains;
+               slvt_share 5.3%; start_utilization 48.6%; port_clocks insertion 300.2 ps and
+               port register skew 21.7 ps (the sign-off's clocks figures); macro_hold_cells 660; idle_power 10.1%
+
+Its figures equal those of run 23 and of the README: setup +35.9 ps (SS),
+hold +10.3 ps (FF), IR drop 2.19%, power 78.2 mW. With this run, all four
+configurations of release 1.1 (both 1.0 revisions and both ECO revisions)
+have given ``SIGNOFF PASS`` from the one clone of run 25. The three earlier
+attempts of run 25 were stopped by the out-of-memory killer with other whole
+runs beside them; this one had only the two DRC draws (about 2 GB each)
+beside it.
+
+ECO configurations with the extended checks
+-------------------------------------------
+
+.. code-block:: text
+
+   make eco-signoff SIGNOFF_FLAGS=--release                 SIGNOFF PASS keflavik_txd_eco: 32 passed; not applicable: antenna, levels
+   make eco-signoff REVISION=narrow SIGNOFF_FLAGS=--release SIGNOFF PASS keflavik_txd_eco_narrow: 32 passed; not applicable: antenna, levels
+   both: release=true, nothing open
+         PASS  faults   13 of 13 items passed (879 s base)
+         PASS  bench    16 of 16 items passed
+         PASS  mutants  27 of 30 and 18 of 20 caught; survivors 7, 19, 23, 90, 112 as in run 25
+         PASS  goals    8 of 8 items passed
+         PASS  record   21 of 21 items passed
+
+=============================== ============ ============
+Figure                          Base         Narrow
+=============================== ============ ============
+Setup slack (SS)                +25.6 ps     +34.4 ps
+Hold slack (FF)                 +9.5 ps      +10.3 ps
+IR drop                         1.95%        2.19%
+Power, workload's hit window    78.1 mW      78.2 mW
+``clk`` insertion, SS           311.5 ps     301.6 ps
+``cells_added``                 51           50
+``cells_removed``, ``resized``, 0            0
+``moved``
+``nets_rerouted``               171          224
+=============================== ============ ============
+
+Every figure equals run 25's: the layouts are the same, and only the
+bench's last step and the planted faults are new.
+
+The own checks that ``make eco-signoff`` runs after the release run passed in
+both revisions with the same lines as in run 25: the four-state reset check
+on the routed netlist, scan shift through all 16 chains (chains 7 and 15 at
+800 and 58 flops) and its cut-chain self-test, SLVT 6.4% and 5.3%, starting
+utilization 42.0% and 48.6%, port clocks, 627 and 660 macro hold cells, and
+idle power 10.4% and 10.1% (``targets: 5 passed, 0 failed`` in each).
+
+DRC windows
+-----------
+
+``scripts/drc_windows.py`` counted the windows over the release runs of run
+25, the whole runs of run 24's second build, the seed 11 draws and the seed
+12 draws of this run:
+
+.. code-block:: text
+
+   signoff run ... --only drc --seed 12 (base)     PASS  drc  3 of 3 items passed, 3133 s
+   signoff run ... --only drc --seed 12 (narrow)   PASS  drc  3 of 3 items passed, 2992 s
+
+   base:   seed 12: 96 windows, 24 not seen before;  distinct windows at least 165 of 480
+   narrow: seed 12: 90 windows map to 88 places, 21 not seen before;
+           distinct windows at least 154 of 450
+
+Each further seed found fewer new windows (seed 11 about 45, seed 12 about
+22), since the draw favours windows with more wires. About two thirds of the
+windows of each layout have not been judged.
+
+Planted faults in the new logic
+-------------------------------
+
+Seven faults in the logic that release 1.1 adds are kept in ``eco/faults/``
+and named by ``[[fault]]`` entries of the ECO configuration
+(``eco/README.rst``, section Planted faults in the new logic). In the
+project's own checkout:
+
+.. code-block:: text
+
+   signoff run signoff/keflavik_txd_eco.toml --only faults -j 4
+   PASS  faults       13 of 13 items passed, 1511 s
+
+Each of the seven failed ``+test=bypass`` and no other run (15 of 16 bench
+items passed on each).
+
+Both resets under BYPASS
+------------------------
+
+``test=bypass`` gained a last step, both resets at once under BYPASS
+(``eco/README.rst``, section The BYPASS run). In the project's own checkout,
+``signoff run signoff/keflavik_txd_eco.toml --only bench -j 4`` passed 16 of
+16 items with it; the step printed its CTRL read in the first cycle after
+the APB reset and the run ended with 1094 texel pairs and 387 miss requests
+checked, 0 errors. On a copy of the patched source (not kept) whose APB side
+kept a BYPASS value once sent (``bypass_value <= bypass | bypass_value``),
+with the step moved to the start of the run, the bench failed:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 163 s
+   ERROR unexpected miss request a5c00011d (miss 4 of the run, after request 4)
+   ERROR counters after both resets under BYPASS, HITS: read of 014 gave 00000000, expected 00000001
+   ERROR counters after both resets under BYPASS, MISSES: read of 018 gave 00000002, expected 00000001
+
+The same copy, with the step in its place at the end, fails earlier in case
+bypass.
