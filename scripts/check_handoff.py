@@ -620,17 +620,65 @@ def check_spef(args):
             failures.add("%d drivers counted but %d listed" % (
                 counts["unannotated"] + counts["partially_unannotated"], len(drivers)))
     # A driver whose net has no load has nothing to annotate: the router left
-    # it without a wire, so extraction writes no entry. Each is listed.
+    # it without a wire, so extraction writes no entry. The layout's DEF must
+    # show that net with the driver's pin alone and no wiring. Each is listed.
     unloaded = [driver for driver in drivers if driver.endswith(" loads=0")]
     for driver in drivers:
         if driver not in unloaded:
             failures.add("not annotated: %s" % driver)
+    nets = {}
     for driver in unloaded:
-        print("spef %s: no load, nothing to annotate: %s" % (args.corner, driver))
+        match = re.search(r" net=(\S+) loads=0$", driver)
+        if not match:
+            failures.add("no net named in %r" % driver)
+        else:
+            nets[match.group(1)] = driver
+    statements = def_nets(args.layout_def, set(nets))
+    for net, driver in nets.items():
+        statement = statements.get(net)
+        if statement is None:
+            failures.add("net %s of %s is not in %s" % (net, driver, args.layout_def))
+            continue
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+        wiring = re.findall(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD)\b", statement)
+        if wiring:
+            failures.add("net %s of %s has no load but carries wiring (%s) in the layout" % (
+                net, driver, " ".join(sorted(set(wiring)))))
+        elif len(pins) != 1:
+            failures.add("net %s of %s has %d connections in the layout, not the driver alone" % (
+                net, driver, len(pins)))
+        else:
+            print("spef %s: no load and no wire in the layout, nothing to annotate: %s" % (args.corner, driver))
     if drivers:
         print("spef %s: %d of the %d unannotated drivers have no load on their net" % (
             args.corner, len(unloaded), len(drivers)))
-    failures.finish("every driver with a load in the routed netlist is annotated")
+    failures.finish("every driver with a load in the routed netlist is annotated, and every other has no wire")
+
+
+def def_nets(path, names):
+    """The statements of the named nets in a DEF's NETS section, each as
+    one string from its '-' to its ';'."""
+    found = {}
+    inside = False
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not inside:
+                inside = words[:1] == ["NETS"]
+                continue
+            if words[:2] == ["END", "NETS"]:
+                break
+            if current is None and words[:1] == ["-"] and len(words) > 1 and words[1] in names:
+                current = [words[1], line]
+            elif current is not None:
+                current[1] += line
+            if current is not None and line.rstrip().endswith(";"):
+                found[current[0]] = current[1]
+                current = None
+    if not inside:
+        sys.exit("%s has no NETS section" % path)
+    return found
 
 
 # DAMAGED VIEWS
@@ -647,6 +695,8 @@ def damage(args):
         damage_liberty(args)
     elif args.kind == "spef":
         damage_spef(args)
+    elif args.kind == "def-wire":
+        damage_def_wire(args)
     elif args.kind == "netlist":
         text = open(args.source).read()
         pattern = r"^(\s*)BUF\w+(\s+)(\S+)(\s+\(\.A\([^)]*\),\s*\.Y\(%s\)\);)" % re.escape(args.name)
@@ -732,6 +782,23 @@ def damage_spef(args):
     print("damage: net %s (%s) removed" % (args.name, index))
 
 
+def damage_def_wire(args):
+    """Gives an unloaded net of the DEF a wire of 1 um on M2 at its start."""
+    done = False
+    with open(args.source) as source, open(args.target, "w") as target:
+        for line in source:
+            words = line.split()
+            if not done and words[:2] == ["-", args.name]:
+                if not line.rstrip().endswith(";"):
+                    sys.exit("damage: net %s of %s is not a one-line statement" % (args.name, args.source))
+                line = line.rstrip()[:-1].rstrip() + "\n      + ROUTED M2 ( 1000 1000 ) ( 2000 * ) ;\n"
+                done = True
+            target.write(line)
+    if not done:
+        sys.exit("damage: net %s is not in %s" % (args.name, args.source))
+    print("damage: net %s given a wire on M2" % args.name)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -756,8 +823,9 @@ def main():
     spef = commands.add_parser("spef")
     spef.add_argument("corner")
     spef.add_argument("report")
+    spef.add_argument("layout_def")
     damaged = commands.add_parser("damage")
-    damaged.add_argument("kind", choices=["gds", "lef-move", "lef-remove", "liberty", "spef", "netlist"])
+    damaged.add_argument("kind", choices=["gds", "lef-move", "lef-remove", "liberty", "spef", "def-wire", "netlist"])
     damaged.add_argument("source")
     damaged.add_argument("target")
     damaged.add_argument("--name")

@@ -69,7 +69,7 @@ handoff-timing-%: $(HANDOFF_CHECK_DIR)/$(TOP)_wrapper.v
 
 handoff-spef-%:
 	$(call readback,flat,$*,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR)/spef_$*)
-	$(HANDOFF_CHECK) spef $* $(HANDOFF_CHECK_DIR)/spef_$*/annotation_flat.txt
+	$(HANDOFF_CHECK) spef $* $(HANDOFF_CHECK_DIR)/spef_$*/annotation_flat.txt $(LAYOUT_DIR)/final.def
 
 # ROUTED NETLIST EQUIVALENCE
 # The netlist after the ECO and fill against the RTL. As for the placed
@@ -86,10 +86,12 @@ equiv-route:
 # DAMAGED VIEWS
 # Each check must fail on a copy of its view with one fault. The copies sit
 # beside links to the good views, and each run's output is kept.
-HANDOFF_PROBES = gds lef-move lef-remove liberty spef netlist
+HANDOFF_PROBES = gds lef-move lef-remove liberty spef spef-wire netlist
 HANDOFF_PROBE_CORNER = tt
 HANDOFF_PROBE_PIN = req_valid
 HANDOFF_PROBE_NET = _000100_
+# A net with no load, which the SPEF leaves out: the probe gives it a wire.
+HANDOFF_PROBE_UNLOADED_NET = _013008_
 HANDOFF_PROBE_OUTPUT = tex_valid
 
 define probe_views
@@ -130,7 +132,18 @@ handoff-probe-liberty: $(HANDOFF_CHECK_DIR)/$(TOP)_wrapper.v
 handoff-probe-spef:
 	$(call probe_views,spef,$(TOP)_$(HANDOFF_PROBE_CORNER).spef,--name $(HANDOFF_PROBE_NET))
 	$(call readback,flat,$(HANDOFF_PROBE_CORNER),$(HANDOFF_PROBE_DIR)/spef/views,$(HANDOFF_PROBE_DIR)/spef)
-	$(call expect_fail,spef,$(HANDOFF_CHECK) spef $(HANDOFF_PROBE_CORNER) $(HANDOFF_PROBE_DIR)/spef/annotation_flat.txt,net=$(HANDOFF_PROBE_NET) )
+	$(call expect_fail,spef,$(HANDOFF_CHECK) spef $(HANDOFF_PROBE_CORNER) $(HANDOFF_PROBE_DIR)/spef/annotation_flat.txt \
+	    $(LAYOUT_DIR)/final.def,net=$(HANDOFF_PROBE_NET) )
+
+# The SPEF check's report of the good views, against a copy of the layout's
+# DEF in which an unloaded net carries a wire.
+handoff-probe-spef-wire:
+	rm -rf $(HANDOFF_PROBE_DIR)/spef-wire && mkdir -p $(HANDOFF_PROBE_DIR)/spef-wire
+	$(call readback,flat,$(HANDOFF_PROBE_CORNER),$(HANDOFF_DIR),$(HANDOFF_PROBE_DIR)/spef-wire)
+	$(HANDOFF_CHECK) damage def-wire $(LAYOUT_DIR)/final.def $(HANDOFF_PROBE_DIR)/spef-wire/final.def \
+	    --name $(HANDOFF_PROBE_UNLOADED_NET)
+	$(call expect_fail,spef-wire,$(HANDOFF_CHECK) spef $(HANDOFF_PROBE_CORNER) $(HANDOFF_PROBE_DIR)/spef-wire/annotation_flat.txt \
+	    $(HANDOFF_PROBE_DIR)/spef-wire/final.def,net $(HANDOFF_PROBE_UNLOADED_NET) )
 
 handoff-probe-netlist:
 	rm -rf $(HANDOFF_PROBE_DIR)/netlist && mkdir -p $(HANDOFF_PROBE_DIR)/netlist
