@@ -558,15 +558,17 @@ the revision in hand back and fails on any fault:
   SDC. Setup is compared at SS, hold at FF, and both at TT, per port and per
   port group. Every port must have its arcs or a stated reason.
 * Each corner's SPEF is read onto the routed netlist, and every driver whose
-  net has a load must be annotated.
+  net has a load must be annotated. Since run 26, each driver without an
+  entry must also have a net that holds its own pin alone and no wiring in
+  the layout's DEF.
 * The routed netlist after the ECO and fill is proved equivalent to the RTL,
   with ``scan_en`` held at 0 and the scan outputs left out.
 
 The figures below come from run 22, on the final databases of runs 19 and
 20. Both sides of the timing comparison count the port budgets from the
 clock edge at the port, because the wrapper has no registers from which to
-take a mean arrival, so the absolute slacks are not the sign-off's. We
-allow 1.0 ps between view and flat on each port. That covers the
+take a mean arrival, so the absolute slacks are not the sign-off's. The
+check allows 1.0 ps between view and flat on each port. That covers the
 interpolation of the views' tables at the 5 fF load, while a view of the
 wrong corner parts from flat timing by tens of picoseconds.
 
@@ -602,13 +604,16 @@ Ports                       View arcs    Reason
 Every SPEF reads without a warning. In each one 28 drivers have no entry:
 the read bits ``rd_out[255:249]`` of the four ``fakeram7_64x256`` weight
 macros, which nothing reads and which carry no wire. Every driver with a
-load is annotated. The routed netlists of both revisions are equivalent to
+load is annotated. In run 26 the check, with its rule on unloaded nets,
+passed at all three corners of both revisions of releases 1.0 and 1.1: each
+of the 28 nets holds its macro pin alone and no wiring in the final DEF. The routed netlists of both revisions are equivalent to
 the RTL.
 
 Each check was seen to fail on a damaged copy of its view (``make
 handoff-probe``): a GDS with one byte inverted, a LEF pin moved or removed,
 a Liberty view without the timing groups of one input, a SPEF without one
-loaded net, and a netlist with an output buffer turned into an inverter.
+loaded net, a layout DEF in which one of the 28 unloaded nets has a wire
+(from run 26), and a netlist with an output buffer turned into an inverter.
 
 The abstract and the three timing views of each revision are committed under
 ``views/``, and the sign-off's ``rebuilt`` check holds them to the views that

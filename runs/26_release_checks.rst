@@ -26,6 +26,8 @@ Steps, in order:
    f65a6f5, side by side. Each rebuilt nothing but the patched source copy
    (its testbench patch had changed) and the ECO plan's script, which came
    out byte for byte as before.
+#. The hand-off read-back's SPEF check and its probes, with a new rule on
+   unloaded nets, for all four configurations, at 00359bb.
 
 1.0 narrow revision
 -------------------
@@ -142,3 +144,28 @@ with the step moved to the start of the run, the bench failed:
 
 The same copy, with the step in its place at the end, fails earlier in case
 bypass.
+
+SPEF entries of unloaded nets
+-----------------------------
+
+The hand-off read-back's SPEF check only counted the loads of each driver
+that a SPEF leaves out. It now also requires, for each such driver, that its
+net in the layout's final DEF holds the driver's pin alone and no wiring,
+and ``make handoff-probe-spef-wire`` gives one of those nets (``_013008_``,
+``u_bank0.u_wt1.u_macro/rd_out[249]``) a wire in a copy of the DEF and must
+see the check fail. In the release clone, with the views of runs 25 and 26,
+``handoff-spef-ss``, ``-tt``, ``-ff``, ``handoff-probe-spef`` and
+``handoff-probe-spef-wire`` ran for all four configurations (the ECO ones
+with the ECO's folders, as ``make eco-handoff-check`` passes them):
+
+.. code-block:: text
+
+   spef ss: 28 of the 28 unannotated drivers have no load on their net
+   spef ss: PASS, every driver with a load in the routed netlist is annotated, and every other has no wire
+   (the same at tt and ff, in each of the four)
+   FAIL spef tt: net _013008_ of u_bank0.u_wt1.u_macro/rd_out[249] cell=fakeram7_64x256 net=_013008_ loads=0 has no load but carries wiring (ROUTED) in the layout
+   probe spef-wire: the check failed on net _013008_ , as it must   (in each of the four)
+   probe spef: the check failed on net=_000100_ , as it must        (in each of the four)
+
+The other read-back checks (GDS, LEF, timing views, equivalence) did not
+change and were not run again.
