@@ -689,7 +689,7 @@ def damage(args):
         data[len(data) // 2] ^= 0xFF
         open(args.target, "wb").write(data)
         print("damage: byte %d of %s inverted" % (len(data) // 2, args.source))
-    elif args.kind in ("lef-move", "lef-remove"):
+    elif args.kind in ("lef-move", "lef-remove", "lef-bury"):
         damage_lef(args)
     elif args.kind == "liberty":
         damage_liberty(args)
@@ -716,6 +716,24 @@ def damage_lef(args):
     if args.kind == "lef-remove":
         del lines[start:end + 1]
         print("damage: pin %s removed" % args.name)
+    elif args.kind == "lef-bury":
+        size = [line.split() for line in lines if line.split()[:1] == ["SIZE"]]
+        if not size:
+            sys.exit("damage: %s has no SIZE" % args.source)
+        width, height = float(size[0][1]), float(size[0][3])
+        for index in range(start, end):
+            words = lines[index].split()
+            if words and words[0] == "RECT":
+                x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                # 5 um into the block from the edge that the pin lies on
+                dx = -5.0 if x1 >= width - 0.001 else 5.0 if x0 <= 0.001 else 0.0
+                dy = -5.0 if y1 >= height - 0.001 else 5.0 if y0 <= 0.001 else 0.0
+                lines[index] = "        RECT  %g %g %g %g ;" % (round(x0 + dx, 3), round(y0 + dy, 3),
+                                                             round(x1 + dx, 3), round(y1 + dy, 3))
+                print("damage: pin %s moved 5 um into the block" % args.name)
+                break
+        else:
+            sys.exit("damage: pin %s has no RECT" % args.name)
     else:
         for index in range(start, end):
             words = lines[index].split()
@@ -825,7 +843,8 @@ def main():
     spef.add_argument("report")
     spef.add_argument("layout_def")
     damaged = commands.add_parser("damage")
-    damaged.add_argument("kind", choices=["gds", "lef-move", "lef-remove", "liberty", "spef", "def-wire", "netlist"])
+    damaged.add_argument("kind", choices=["gds", "lef-move", "lef-remove", "lef-bury", "liberty", "spef", "def-wire",
+                                           "netlist"])
     damaged.add_argument("source")
     damaged.add_argument("target")
     damaged.add_argument("--name")

@@ -83,10 +83,26 @@ equiv-route:
 	python3 flow/drop_ports.py $(EQUIV_ROUTE_NETLIST) $(EQUIV_ROUTE_DIR)/in/netlist.v scan_out
 	$(call equiv_check,$(EQUIV_ROUTE_DIR),$(EQUIV_ROUTE_JOB),scan_out)
 
+# ABSTRACT IN A PARENT
+# The abstract as a hard macro in a parent whose ports are wired straight to
+# its pins, routed from the parent's edges (flow/parent_trial.tcl). Every net
+# must be routed, with no violation left.
+PARENT_DIR = $(BUILD)/parent_trial
+PARENT_LEF = $(HANDOFF_DIR)/$(TOP).lef
+PARENT_PASS = ^PARENT nets [1-9][0-9]* unrouted 0 violations 0$$
+.PHONY: parent-trial handoff-probe-parent
+parent-trial:
+	rm -rf $(PARENT_DIR) && mkdir -p $(PARENT_DIR)
+	python3 scripts/parent_netlist.py $(HANDOFF_DIR)/$(TOP).v $(TOP) keflavik_parent $(PARENT_DIR)/parent.v
+	PARENT_DIR=$(PARENT_DIR) BLOCK_LEF=$(PARENT_LEF) $(PNR_RUN) -log $(PARENT_DIR)/trial.log flow/parent_trial.tcl > /dev/null
+	@grep '^PARENT' $(PARENT_DIR)/trial.log
+	@grep -q '$(PARENT_PASS)' $(PARENT_DIR)/trial.log && echo "parent-trial $(REVISION): pass" || \
+	    { echo "parent-trial $(REVISION): fail"; exit 1; }
+
 # DAMAGED VIEWS
 # Each check must fail on a copy of its view with one fault. The copies sit
 # beside links to the good views, and each run's output is kept.
-HANDOFF_PROBES = gds lef-move lef-remove liberty spef spef-wire netlist
+HANDOFF_PROBES = gds lef-move lef-remove liberty spef spef-wire parent netlist
 HANDOFF_PROBE_CORNER = tt
 HANDOFF_PROBE_PIN = req_valid
 HANDOFF_PROBE_NET = _000100_
@@ -144,6 +160,14 @@ handoff-probe-spef-wire:
 	    --name $(HANDOFF_PROBE_UNLOADED_NET)
 	$(call expect_fail,spef-wire,$(HANDOFF_CHECK) spef $(HANDOFF_PROBE_CORNER) $(HANDOFF_PROBE_DIR)/spef-wire/annotation_flat.txt \
 	    $(HANDOFF_PROBE_DIR)/spef-wire/final.def,net $(HANDOFF_PROBE_UNLOADED_NET) )
+
+# The parent trial on a copy of the abstract with one pin moved 5 um inside
+# the block, under its obstruction.
+handoff-probe-parent:
+	rm -rf $(HANDOFF_PROBE_DIR)/parent && mkdir -p $(HANDOFF_PROBE_DIR)/parent
+	$(HANDOFF_CHECK) damage lef-bury $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_PROBE_DIR)/parent/$(TOP).lef --name $(HANDOFF_PROBE_PIN)
+	$(call expect_fail,parent,$(MAKE) --no-print-directory parent-trial PARENT_DIR=$(HANDOFF_PROBE_DIR)/parent/trial \
+	    PARENT_LEF=$(HANDOFF_PROBE_DIR)/parent/$(TOP).lef,parent-trial $(REVISION): fail)
 
 handoff-probe-netlist:
 	rm -rf $(HANDOFF_PROBE_DIR)/netlist && mkdir -p $(HANDOFF_PROBE_DIR)/netlist
