@@ -94,10 +94,10 @@ PARENT_PASS = ^PARENT nets [1-9][0-9]* unrouted 0 violations 0$$
 parent-trial:
 	rm -rf $(PARENT_DIR) && mkdir -p $(PARENT_DIR)
 	python3 scripts/parent_netlist.py $(HANDOFF_DIR)/$(TOP).v $(TOP) keflavik_parent $(PARENT_DIR)/parent.v
-	PARENT_DIR=$(PARENT_DIR) BLOCK_LEF=$(PARENT_LEF) $(PNR_RUN) -log $(PARENT_DIR)/trial.log flow/parent_trial.tcl > /dev/null
-	@grep '^PARENT' $(PARENT_DIR)/trial.log
-	@grep -q '$(PARENT_PASS)' $(PARENT_DIR)/trial.log && echo "parent-trial $(REVISION): pass" || \
-	    { echo "parent-trial $(REVISION): fail"; exit 1; }
+	PARENT_DIR=$(PARENT_DIR) BLOCK_LEF=$(PARENT_LEF) $(PNR_RUN) -log $(PARENT_DIR)/trial.log flow/parent_trial.tcl \
+	    > /dev/null; status=$$?; grep '^PARENT' $(PARENT_DIR)/trial.log; \
+	if [ $$status -eq 0 ] && grep -q '$(PARENT_PASS)' $(PARENT_DIR)/trial.log; then echo "parent-trial $(REVISION): pass"; \
+	else tail -n 3 $(PARENT_DIR)/trial.log; echo "parent-trial $(REVISION): fail, the layout run exited with $$status"; exit 1; fi
 
 # DAMAGED VIEWS
 # Each check must fail on a copy of its view with one fault. The copies sit
