@@ -620,7 +620,19 @@ The abstract and the three timing views of each revision are committed under
 the build writes. The views leave out the writer's first comment line, which
 names the tool version.
 
-Not checked: the LEF has not been placed or routed in a parent, so a parent
-router's access to pins inside the blockage is untried. The views' internal
+The abstract was tried in a parent (``make parent-trial``,
+``flow/parent_trial.tcl``, run 26). The LEF is placed as a hard macro,
+17.28 um from each edge of a parent die, so that every routing grid of the
+kit lines up with the block's. Each of its 587 signal pins is wired to a
+parent port, the ports are placed on the parent's edges on M4 and M5, and
+the router connects them on M2 to M7. In both revisions of both releases,
+every net was routed and the detailed router ended with no violation (55
+and 54 at its worst passes), with 10,175 um (base) and 10,174 um (narrow) of
+wire. A copy of the abstract with ``req_valid`` moved 5 um into the block,
+under its obstruction, stops global routing, and the trial fails
+(``make handoff-probe-parent``).
+
+Not checked: the trial has no parent logic, connects no supply, routes
+nothing over the block and places it unmirrored only. The views' internal
 figures (minimum period, pulse widths, clock tree paths), the LEF's
 blockages and the SPEF's values were not compared with anything.

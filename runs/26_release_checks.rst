@@ -28,6 +28,9 @@ Steps, in order:
    out byte for byte as before.
 #. The hand-off read-back's SPEF check and its probes, with a new rule on
    unloaded nets, for all four configurations, at 00359bb.
+#. The abstract of each configuration in a parent (``make parent-trial``)
+   and its probe, at 1161e3a, the trial again and the probe at the next
+   commit, which only changed how a stopped layout run is reported.
 
 1.0 narrow revision
 -------------------
@@ -169,3 +172,27 @@ with the ECO's folders, as ``make eco-handoff-check`` passes them):
 
 The other read-back checks (GDS, LEF, timing views, equivalence) did not
 change and were not run again.
+
+Abstract in a parent
+--------------------
+
+``make parent-trial`` places the revision's hand-off LEF as a hard macro in
+a parent that wires each of its 587 signal pins to a port of its own, and
+routes them from the parent's edges (integration notes, section Checks of
+the views). ``make handoff-probe-parent`` runs it on a copy of the LEF with
+``req_valid`` moved 5 um into the block. In the release clone, for the four
+configurations (the ECO ones with the ECO's folders):
+
+.. code-block:: text
+
+   base 1.0, base 1.1:     PARENT nets 587 unrouted 0 violations 0
+                           detailed-route passes 33, 41, 55, 25, 25, 0, 0 violations; 10,175 um of wire
+   narrow 1.0, narrow 1.1: PARENT nets 587 unrouted 0 violations 0
+                           detailed-route passes 32, 54, 26, 10, 10, 0, 0 violations; 10,174 um of wire
+   each:                   parent-trial ...: pass
+   probe, each:            (global routing stopped with an error: no route reaches the buried pin)
+                           parent-trial ...: fail, the layout run exited with 1
+                           probe parent: the check failed on parent-trial ...: fail, as it must
+
+The 1.0 and 1.1 abstracts of a revision have the same pins, and the two
+trials gave the same figures.
