@@ -170,8 +170,20 @@ with the ECO's folders, as ``make eco-handoff-check`` passes them):
    probe spef-wire: the check failed on net _013008_ , as it must   (in each of the four)
    probe spef: the check failed on net=_000100_ , as it must        (in each of the four)
 
-The other read-back checks (GDS, LEF, timing views, equivalence) did not
-change and were not run again.
+The whole read-back then ran again with the new rule, at 977ffea:
+
+.. code-block:: text
+
+   make eco-handoff-check                    handoff-check base: 9 passed, 0 failed
+   make eco-handoff-check REVISION=narrow    handoff-check narrow: 9 passed, 0 failed
+   make handoff THREADS=7                    handoff-check base: 9 passed, 0 failed
+   make handoff REVISION=narrow THREADS=7    handoff-check narrow: 9 passed, 0 failed
+
+The first call of ``make handoff-check`` for the 1.0 revisions gave 8
+passed and 1 failed each: the clone's 1.0 hand-off folders held no GDS,
+since ``make signoff`` writes only the views that the sign-off reads.
+``make handoff`` copied the GDS and the SDC files, rebuilt no view, and the
+read-back passed.
 
 Abstract in a parent
 --------------------
