@@ -16,8 +16,8 @@ Steps, in order:
 #. ``make signoff REVISION=narrow THREADS=7`` at 0c0317b, alone but for two
    DRC draws of 3 threads each (below). It rebuilt nothing: the clone's 1.0
    narrow layout is byte for byte that of release 1.0.
-#. Further DRC draws on both ECO layouts (``--only drc --seed 12``, 3
-   threads each, each into a folder of its own).
+#. Further DRC draws on both ECO layouts (``--only drc`` with ``--seed``
+   12, then 13, then 14, 3 threads each, each into a folder of its own).
 #. In the project's own checkout: the ``faults`` check of the ECO
    configuration with seven new planted faults, and the bench with a new
    step of ``test=bypass``, each seen to fail once on a broken copy.
@@ -93,22 +93,27 @@ idle power 10.4% and 10.1% (``targets: 5 passed, 0 failed`` in each).
 DRC windows
 -----------
 
-``scripts/drc_windows.py`` counted the windows over the release runs of run
-25, the whole runs of run 24's second build, the seed 11 draws and the seed
-12 draws of this run:
+``scripts/drc_windows.py`` counted the windows over the release runs (same
+default draw in runs 25 and 26), the whole runs of run 24's second build,
+the seed 11 draws of run 25 and the seed 12, 13 and 14 draws of this run:
 
 .. code-block:: text
 
    signoff run ... --only drc --seed 12 (base)     PASS  drc  3 of 3 items passed, 3133 s
    signoff run ... --only drc --seed 12 (narrow)   PASS  drc  3 of 3 items passed, 2992 s
+   signoff run ... --only drc --seed 13 (base)     PASS  drc  3 of 3 items passed, 3060 s
+   signoff run ... --only drc --seed 13 (narrow)   PASS  drc  3 of 3 items passed, 2870 s
+   signoff run ... --only drc --seed 14 (base)     PASS  drc  3 of 3 items passed, 3017 s
+   signoff run ... --only drc --seed 14 (narrow)   PASS  drc  3 of 3 items passed, 2882 s
 
-   base:   seed 12: 96 windows, 24 not seen before;  distinct windows at least 165 of 480
-   narrow: seed 12: 90 windows map to 88 places, 21 not seen before;
-           distinct windows at least 154 of 450
+   base:   release run 96 new; seed 11: 45 new; seed 12: 24; seed 13: 16; seed 14: 15
+           distinct windows at least 196 of 480
+   narrow: release run 90 new; seed 11: 43 new; seed 12: 21; seed 13: 17; seed 14: 14
+           distinct windows at least 185 of 450
 
-Each further seed found fewer new windows (seed 11 about 45, seed 12 about
-22), since the draw favours windows with more wires. About two thirds of the
-windows of each layout have not been judged.
+Each further seed found fewer new windows, since the draw favours windows
+with more wires. About three fifths of the windows of each layout have not
+been judged.
 
 Planted faults in the new logic
 -------------------------------

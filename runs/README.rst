@@ -66,7 +66,9 @@ Run Check                   Result
                             PASS again, 1.0 narrow whole run incomplete
 26  release 1.1 completed,  1.0 narrow SIGNOFF PASS from the release clone;
     checks extended         13 of 13 planted faults fail their runs; both ECO
-                            release runs SIGNOFF PASS again with them
+                            release runs SIGNOFF PASS again with them; SPEF
+                            rule on unloaded nets, parent trial, 4 of 4
+                            configurations; DRC windows 196/480 and 185/450
 === ======================= ====================================================
 
 Run 1's slack is synthesis's own layout estimate, and its cell area is the
@@ -129,7 +131,8 @@ Records:
   file.
 * ``26_release_checks.rst``: the 1.0 narrow revision signed off from the
   release clone, seven planted faults and a bench step added to release
-  1.1's checks, both ECO release runs again, and more DRC windows.
+  1.1's checks, both ECO release runs again, the SPEF rule on unloaded
+  nets, the abstract in a parent, and more DRC windows.
 
 ``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
 role), drawn by
