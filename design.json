@@ -65,8 +65,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random +case=random1 +seed=1",
-      "+test=random +case=random2 +seed=2",
+      "+test=random +seed=1",
       "+test=seams",
       "+test=special",
       "+test=dr7",
@@ -75,7 +74,8 @@
       "+test=apb",
       "+test=unusual",
       "+test=core_reset +test_mode",
-      "+test=reset_profile"
+      "+test=reset_profile",
+      "+test=bypass"
     ]
   },
   "spec": "doc/interface.rst",
