@@ -259,4 +259,3 @@ include scripts/verify.mk
 include scripts/targets.mk
 include scripts/handoff.mk
 include scripts/docs.mk
-include eco/eco.mk

@@ -82,9 +82,9 @@ reason = "the core's reset state, synchronized on pclk, where it completes acces
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.profile_value"]
-to = ["u_counters.profile_value"]
-reason = "held while the profile request is up, and taken once its synchronizer has seen it"
+from = ["u_apb.profile_value", "u_apb.bypass_value"]
+to = ["u_counters.profile_value", "u_counters.bypass_value"]
+reason = "PROFILE and BYPASS are held while the profile request is up, and taken once its synchronizer has seen it"
 
 [[crossing]]
 scheme = "qualified"
@@ -97,7 +97,7 @@ reason = "the counter snapshot is held while the snapshot acknowledge is up, and
 [[allow]]
 what = "unread_input"
 names = [
-    "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]",
+    "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]",
     "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
     "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
     "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
@@ -106,7 +106,7 @@ names = [
     "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
     "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"
 ]
-reason = "registers sit on word addresses, so the two low address bits are not decoded, and the only writable fields are bit 0 of CTRL and of INVALIDATE"
+reason = "registers sit on word addresses, so the two low address bits are not decoded, and the only writable fields are bits 0 and 1 of CTRL and bit 0 of INVALIDATE"
 
 # SCAN
 
@@ -162,3 +162,34 @@ fails = "bench:run/test=reset_profile"
 [[fault]]
 patch = "tests/faults/request_port_open_in_reset.patch"
 fails = "bench:run/test=reset_profile"
+
+# Seven faults in the cache bypass, each breaking one promise of the
+# interface note's section Cache bypass.
+
+[[fault]]
+patch = "tests/faults/bypass_replay_forced.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "tests/faults/bypass_taken_at_lookup.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "tests/faults/bypass_cleared_by_invalidate.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "tests/faults/bypass_cleared_by_core_reset.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "tests/faults/bypass_kept_through_apb_reset.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "tests/faults/bypass_mark_dropped.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "tests/faults/bypass_misses_not_counted.patch"
+fails = "bench:run/test=bypass"
