@@ -8,12 +8,18 @@ microarchitecture and the plan against each other and from the Murphi models.
 Findings DR-19 to DR-22 came from a second reading of the plan against the
 requirements after the first full pass. The design already held each of them,
 so they were closed by the directed tests named below. Findings DR-23 to DR-25
-concern release 1.1, which adds CTRL.BYPASS as an ECO on the final databases
-of release 1.0.
+concern release 1.1, which added CTRL.BYPASS as an ECO on the final databases
+of release 1.0. The head folds the bypass into the RTL, and the flow places,
+clocks and stitches its registers like every other, so DR-24 and DR-25 hold
+for release 1.1's commit (aac1717) alone. Findings DR-26 to DR-30 came from a
+reading of the plan for release 1.2 (section Release 1.2: power and area
+recovery) against the requirements and the released plan, flow scripts and
+run records, looking for faults against the budgets and at mode changes.
 
 Testbench runs are named by their ``+test=`` value. Flow runs and checks are
 named by what they measure. A row is closed only when its covering run has
-passed and is recorded in runs/.
+passed and is recorded in runs/. A row whose run does not exist yet says
+pending.
 
 ===== ======== ===================================== ===================================== =================================
 ID    Severity Failing case                          Fix, or reason for none               Covering test or run
@@ -187,32 +193,71 @@ DR-23 high     A bypass meant to work around cache   BYPASS covers faults of the
                With a stuck bit in a tag macro the   never forced to miss.                 texels equal those with BYPASS
                replay misses again, and a replay                                           off. A replay forced to miss
                that the bypass also forced to miss                                         fails it with a wrong miss
-               would ask for the same blocks without                                       request (planted fault
-               end.                                                                        ``bypass_replay_forced``, run
-                                                                                           26).
-DR-24 high     New flops of a netlist ECO hung on    Each new flop is clocked by its own   ECO sign-off of both revisions
-               the nearest clock leaf. A core-side   clock behind its own unit's root      (equivalence of the edited
-               BYPASS flop on the intake's gated     gate, and is joined to a scan chain   netlist with the patched RTL,
-               branch missed the edge at which the   of that clock.                        hold in mode shift, clocks with
-               value arrived while the intake was                                          the port-register skew) and the
-               idle. APB-side flops could land on a                                        scan shift check through the
-               ``clk`` leaf. A ``pclk`` flop joined                                        lengthened chains, runs 24 and
-                                                                                           25.
-               to a ``clk`` chain broke shift hold
-               by 38 to 52 ps at FF, hidden by the
+               would ask for the same blocks without                                       request (fault
+               end.                                                                        ``bypass_replay_forced.patch``,
+                                                                                           run 26).
+DR-24 high     New flops of a netlist ECO hung on    Each new flop is clocked by its own   Release 1.1 (aac1717): ECO
+               the nearest clock leaf. A core-side   clock behind its own unit's root      sign-off of both revisions
+               BYPASS flop on the intake's gated     gate, and is joined to a scan chain   (equivalence of the edited
+               branch missed the edge at which the   of that clock.                        netlist with the patched RTL,
+               value arrived while the intake was                                          hold in mode shift, clocks with
+               idle. APB-side flops could land on a                                        the port-register skew) and the
+               ``clk`` leaf. A ``pclk`` flop joined                                        scan shift check through the
+               to a ``clk`` chain broke shift hold                                         lengthened chains, runs 24 and
+               by 38 to 52 ps at FF, hidden by the                                         25.
                clock-to-clock hold exception of the
                shift constraints and by the
                zero-delay scan shift simulation. An
                intake flop on a bank gate's leaf
                broke the port-register skew bound.
-DR-25 medium   A bound on rerouted nets taken from   Clock nets are held during the ECO    Trial ECO run for the bound (run
-               the edited nets alone fails when the  route. The bound on rerouted nets     24), then ECO sign-off of both
-               router also reroutes untouched        comes from a trial ECO run. Insertion revisions (frozen goals, clocks,
-               neighbours. Rerouted clock trunks     delay and skew are measured again and insertion delay and port skew
-                                                                                           measured again), run 25.
-               move the insertion delay and port     published for release 1.1.
-               skew that the integration notes give
+DR-25 medium   A bound on rerouted nets taken from   Clock nets are held during the ECO    Release 1.1 (aac1717): trial ECO
+               the edited nets alone fails when the  route. The bound on rerouted nets     run for the bound (run 24), then
+               router also reroutes untouched        comes from a trial ECO run. Insertion ECO sign-off of both revisions
+               neighbours. Rerouted clock trunks     delay and skew are measured again and (frozen goals, clocks, insertion
+               move the insertion delay and port     published for release 1.1.            delay and port skew measured
+               skew that the integration notes give                                        again), run 25.
                to the parent.
+DR-26 high     The register tree is shortened from   The macros' early clock stays, so the Macro clock lead per bank at FF
+               about 320 ps to 250 ps at SS, but the bank-gate paths are shortened with    and SS before hold repair, and
+               bank-gate paths to the macro clock    the trunk. Before hold repair the     the macro hold-cell count, in the
+               pins (root net, bank gate, seven      registers that drive a macro's inputs clock tree record of release 1.2.
+               buffers, 46 um of channel) are not.   are clocked at least 30 ps after its  Pending.
+               The macros then trail the registers   clock pin at FF, or the delay cells
+               by 20 to 37 ps instead of leading by  that a smaller lead costs are counted
+               34 to 60 ps. The 26 ps of hold at     against the area goal.
+               each macro input at FF then comes
+               from delay cells (up to 5,400, about
+               345 um2, most of the area goal), and
+               the read paths lose 54 to 97 ps of
+               setup against +25.6 ps of slack.
+DR-27 medium   The lock holds release 1.2's RTL,     A past release is signed off in a     The README's procedure, tried
+               testbench and goals. A clone of       clone of its commit with no lock      once on release 1.1 in a clone of
+               release 1.0 or 1.1 beside it fails    beside it, where ``lock`` compares    aac1717. Pending.
+               sign-off, because ``lock`` differs    nothing and the limits committed with
+               and 1.1's 10,646 um2 and 28.5 mW      the release apply. The README gives
+               exceed the goals of 10,100 um2 and    the procedure and the make targets of
+               25.6 mW.                              each release.
+DR-28 high     Folding the bypass patch into         The fold carries the configuration.   The sign-off's crossings,
+               ``rtl/`` left the head's              The BYPASS crossing is declared       structure and faults checks alone
+               configuration as release 1.0's. The   beside PROFILE's qualified crossing,  (``--only``) on the folded head:
+               crossings check met the new           ``apb_pwdata[1]`` leaves the unread   faults caught 13 of 13,
+               ``u_apb.bypass_value`` to             inputs, the seven bypass faults       crossings 8 of 8 and structure 7
+               ``u_counters.bypass_value`` crossing  become patches on ``rtl/`` under      of 7 passed (run 27).
+               undeclared, the unread-input list     tests/faults, and the six 1.0 fault
+               still named ``apb_pwdata[1]``, and    patches are rebased onto the folded
+               the seven bypass faults left the head RTL.
+               with the ECO's configuration, so
+               nothing planted a fault in the bypass
+               logic.
+DR-29 low      10,100 um2 is 5.1% below the base     The goals bind both revisions as      Whole runs of both revisions of
+               revision's 10,646 um2 but only 4.6%   absolute bounds. The 1.1 figures of   release 1.2 against the goals.
+               below the narrow one's 10,589 um2,    both revisions stand beside them in   Pending.
+               and no narrow power figure was given. the README and the plan (28.5 and
+                                                     28.6 mW, 10,646 and 10,589 um2).
+DR-30 low      The goal's power figure leaves out    The block has no pads, so             The goal's figure against the
+               ``pad_power_mw``, which the idle      ``power_mw - macro_power_mw`` is the  idle check's busy figure in the
+               check subtracts.                      idle check's busy standard-cell       whole runs of release 1.2.
+                                                     figure. The plan says so.             Pending.
 ===== ======== ===================================== ===================================== =================================
 
 Results of the model runs are given in Murphi models of the cache rules.
@@ -239,8 +284,11 @@ Faults that the review runs must catch.
 
 For release 1.1, ``test=bypass`` and the other eleven runs passed in the
 function checks of the patched design, with 6 of 6 faults caught
-(``eco/README.rst``), and again in the release runs of both ECO revisions
-(run 25). The trial ECO (run 24) set the bound on rerouted nets. The release
+(Top-level testbench, section Coverage and mutants), and again in the
+release runs of both ECO revisions (run 25). In run 26 the seven bypass
+faults, then patches on release 1.1's patched copy, each failed
+``test=bypass``, and ``faults`` passed 13 of 13. At the head they are
+``tests/faults/bypass_*.patch``, patches on the folded RTL. The trial ECO (run 24) set the bound on rerouted nets. The release
 runs of run 25 judged equivalence, shift-mode hold, the clocks with their
 port-register skew and the frozen goals on both revisions, and the scan
 shift check ran through the lengthened chains of both.

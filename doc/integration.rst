@@ -25,9 +25,10 @@ note holds for release 1.1 except what this section gives. The 1.1 figures
 come from run 24, whose second build release 1.1 rebuilds byte for byte
 (run 25).
 
-* Use the 1.1 views under ``views/keflavik_txd_eco`` and
-  ``views/keflavik_txd_eco_narrow``, which ``make eco-handoff`` writes from
-  the ECO's final database. The cell in each is still ``keflavik_txd``.
+* The 1.1 views are committed at release 1.1's commit (aac1717) under
+  ``views/keflavik_txd_eco`` and ``views/keflavik_txd_eco_narrow``, and
+  ``make eco-handoff`` writes them there from the ECO's final database. The
+  cell in each is still ``keflavik_txd``.
 * ``apb_pwdata[1]`` is now read (CTRL.BYPASS). The views give it setup and
   hold arcs, and only ``apb_pwdata[31:2]`` and ``apb_paddr[1:0]`` drive
   nothing.
@@ -52,11 +53,23 @@ shift
 ====================== ============= ============= ============= =============
 
 The parent balances its tree to the 1.1 insertion of the revision it
-instantiates. The read-back of the 1.1 views (``make eco-handoff``) passed
-every check in both revisions. Their largest port differences from flat
-timing equal the 1.0 ones in the table of section Checks of the views, or
-differ by 0.1 ps. The equivalence step of the read-back compares the
+instantiates. The read-back of the 1.1 views (``make eco-handoff`` at release
+1.1's commit) passed every check in both revisions. Their largest port
+differences from flat timing equal the 1.0 ones in the table of section
+Checks of the views, or differ by 0.1 ps. The equivalence step of the read-back compares the
 routed netlist with the patched RTL.
+
+Release 1.2
+-----------
+
+The head no longer builds release 1.1 by ECO. The bypass is folded into the
+RTL, and release 1.2 builds the folded design of both revisions through the
+whole flow again, with less standard-cell power and area (the Keflavik-TXD
+implementation plan, section Release 1.2: power and area recovery). The
+function, ports, outline and pins stay those of release 1.1. The clock tree,
+scan order and repair may change, so the clock, scan and timing figures of
+this note will be measured again for release 1.2. Release 1.2 is not signed
+off yet, and the views under ``views/`` at the head are still release 1.0's.
 
 Outline and origin
 ------------------

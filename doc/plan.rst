@@ -394,14 +394,21 @@ Release 1.1: cache bypass as an ECO
 -----------------------------------
 
 Release 1.1 adds CTRL.BYPASS (the Keflavik-TXD interface, section
-Registers). We make the change the way a change after sign-off is made. The
-1.0 RTL, constraints and layout scripts stay as they are, so make still
-rebuilds and signs off both 1.0 databases. The RTL change is
-``eco/rtl.patch`` and the testbench change ``eco/tb.patch``, which make
-applies to a copy of ``rtl/`` and ``tb/`` under ``build/eco/src``. The
-netlist change is a scripted stage on the 1.0 final database of each
-revision, with its own sign-off configuration ``keflavik_txd_eco.toml``
-(``keflavik_txd_eco`` and ``keflavik_txd_eco_narrow``).
+Registers). We made the change the way a change after sign-off is made. At
+release 1.1's commit (aac1717) the 1.0 RTL, constraints and layout scripts
+stay as they are, so make there still rebuilds and signs off both 1.0
+databases. The RTL change is ``eco/rtl.patch`` and the testbench change
+``eco/tb.patch``, which make applies to a copy of ``rtl/`` and ``tb/`` under
+``build/eco/src``. The netlist change is a scripted stage on the 1.0 final
+database of each revision, with its own sign-off configuration
+``keflavik_txd_eco.toml`` (``keflavik_txd_eco`` and
+``keflavik_txd_eco_narrow``).
+
+The head no longer builds release 1.1 this way. The patches are folded into
+``rtl/`` and ``tb/``, and the ECO stage, its configuration, its views and its
+CI step have left the head, which builds the folded design through the whole
+flow (section Release 1.2: power and area recovery). Release 1.1 is rebuilt
+from its own commit, and the paths in this section are those of that commit.
 
 The patched RTL adds seven registers and one gate term:
 
@@ -486,3 +493,106 @@ the edits took the wires of 117 nets in the narrow revision, and the router
 rewired 211 nets of release 1.0 and added 53, because it moves untouched
 neighbours to make room (DR-25). The clock nets are held, so none of those
 is a clock net except the four leaves that gained a register.
+
+Release 1.2: power and area recovery
+------------------------------------
+
+Release 1.2 re-implements the 1.1 function in both revisions with less
+standard-cell power and area, and holds every target of the specification.
+The base layout of release 1.1 holds 10,646 um2 of cells against 8,478 um2
+after synthesis (run 25), so the flow and the ECO add 2,168 um2 (25.6%) to
+the synthesized cells. The largest known parts are the hold cells and the
+``clk`` tree, whose 311.5 ps of insertion at SS comes from the tool's default
+topology. Every clock buffer switches
+each cycle, and every hold cell adds a load and a stage to a data path.
+
+Targets
+~~~~~~~
+
+The two targets are goals in the locked limits and bind both revisions as
+absolute bounds (DR-29):
+
+================================ ========== ============ ============ ============
+Figure                           Goal       Base, 1.1    Narrow, 1.1  Cut needed
+                                                                      (base /
+                                                                      narrow)
+================================ ========== ============ ============ ============
+Standard-cell power, busy window 25.6 mW    28.50 mW     28.65 mW     10.2% /
+                                                                      10.6%
+Cell area                        10,100 um2 10,646 um2   10,589 um2   5.1% / 4.6%
+================================ ========== ============ ============ ============
+
+The 1.1 figures come from run 25. The power figure is ``power_mw -
+macro_power_mw`` over the workload's steady hit window. The idle check also
+takes out the pads' power, and the block has no pads, so the goal's figure
+is the idle check's busy standard-cell figure (DR-30). The idle share is judged against
+the lower busy figure, so idle power must fall with it or stay below 15% of
+the new figure.
+
+What stays
+~~~~~~~~~~
+
+* The function is release 1.1's. The bypass patch is folded into ``rtl/``
+  and ``tb/``, which then equal the copies that the locked limits hold, and
+  no RTL change is made. Synthesis settings change only with a reason from
+  a report, and the starting utilization stays as the floorplans give it.
+* The outline and every pin of both revisions, which the parent's floorplan
+  holds.
+* The constraints, uncertainties, derates and port budgets of section
+  Budgets.
+* The fold carries the sign-off configuration with it (DR-28). The BYPASS
+  crossing (``u_apb.bypass_value`` to ``u_counters.bypass_value``) is
+  declared beside PROFILE's, ``apb_pwdata[1]`` leaves the unread inputs, the
+  seven bypass faults join the others under tests/faults as patches on
+  ``rtl/``, and the six 1.0 fault patches are rebased onto the folded RTL.
+* Releases 1.0 and 1.1 stay buildable from their commits. The locked limits
+  now hold release 1.2's RTL, testbench and goals, so a past release is
+  signed off in a clone of its commit with no lock beside it, where ``lock``
+  compares nothing and that release's own committed limits apply (DR-27).
+  The Keflavik-TXD README gives the make targets of each release.
+
+What may change
+~~~~~~~~~~~~~~~
+
+Each change below needs a written reason, and a repair margin is set from a
+measured spread:
+
+* the clock tree, its topology, buffer sizes and sink clusters
+* the scan order, which may follow the clock tree
+* the hold margins of the repair steps
+* cell sizes after the setup repair
+
+Where the recovery is expected
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each part is measured on the 1.1 layout before it is changed, and the power
+of the 1.1 layout is split by group (clock network, clock gates, register
+clock pins, logic, hold cells) at the busy window.
+
+* Hold cells on the scan shift paths. The chains are stitched after the
+  first global placement, before the tree exists, so many shift paths run
+  from a flop on one branch of the tree to a flop on another, and the skew
+  between the branches is made up by delay cells. Ordering each chain after the
+  tree, within one gated branch where the chain count allows, keeps the
+  shift paths on a common clock path.
+* The clock tree's leaf buffers. A designed tree (a trunk from the west pin
+  to the middle of the band, branches to root gates placed among the
+  registers that they feed, sinks clustered by placement and buffers sized
+  for their load) needs fewer buffers than the default one. Its longer
+  common path also leaves less OCV on paths between registers, and so fewer
+  hold cells.
+* Sizing. Cells on paths with slack are brought back down after the setup
+  repair at the slow corner, with SLVT kept below 25%.
+
+The macros keep their early clock (DR-26). A shorter register tree must not
+leave the macros' clock pins late, so the bank-gate paths are shortened with
+the trunk. Before hold repair, the registers that drive a macro's inputs are
+clocked at least 30 ps after that macro's clock pin at FF, or the delay
+cells that a smaller lead costs are counted against the area goal. The
+clock tree record gives the lead of each bank at FF and SS before hold
+repair, and the count of hold cells ahead of the macro inputs.
+
+Release 1.2 is signed off when both revisions give ``SIGNOFF PASS`` with the
+goals and the own checks pass, with clock insertion, skew and port-register
+skew measured again, the views written and read back, and the parent trial
+run again.
