@@ -41,6 +41,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# CLOCK GATING
+# The lookup's write data (1,024 registers) loads only when a fill arrives,
+# yet its registers took 1.36 mW of the 28.5 mW of standard-cell power in
+# the busy window of release 1.1, where they never toggle. They are gated
+# by synthesis in words of 64 bits, behind the lookup's root gate. No other
+# register is gated, which keeps the starting utilization within 1% of its
+# 42%.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16 -max_bits 64 u_lookup.write_data*
+
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
