@@ -88,7 +88,7 @@ $(LAYOUT_DIR)/place.def: $(STAMPS)/place.hash
 place: $(LAYOUT_DIR)/place.def
 
 # CLOCK TREE AND REPAIR
-$(eval $(call stamp,cts,$(LAYOUT_DIR)/place.def $(SDC_FUNC) $(FLOW_CORNERS) flow/cts.tcl,$(PNR_RUN)))
+$(eval $(call stamp,cts,$(LAYOUT_DIR)/place.def $(SDC_FUNC) $(FLOW_CORNERS) flow/cts.tcl flow/scan_order.tcl,$(PNR_RUN)))
 $(LAYOUT_DIR)/cts.def: $(STAMPS)/cts.hash
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/cts.log flow/cts.tcl > /dev/null
 	@grep -E '^(worst|total|macro_hold|cells|slvt_share|utilization)' $(LAYOUT_DIR)/cts_report.txt
@@ -223,7 +223,7 @@ own-checks:
 	$(MAKE) --no-print-directory power-windows
 	$(MAKE) --no-print-directory reset-xcheck
 	$(MAKE) --no-print-directory reset-xcheck-routed
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains_cts.txt
 	$(MAKE) --no-print-directory targets
 
 # The function checks: lock, design description, every bench run, coverage,
@@ -259,3 +259,4 @@ include scripts/verify.mk
 include scripts/targets.mk
 include scripts/handoff.mk
 include scripts/docs.mk
+include scripts/recovery.mk

@@ -9,8 +9,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7*}
 
 # FLOORPLAN
-set utilization 0.42            ;# standard cells over core less macros
-set aspect 2.0                  ;# core width over height
+set utilization 0.42            ;# standard cells over core less macros, the aim of the first outline
+set core_sites 5771             ;# 311.634 um, the released base outline (run 13)
+set core_rows 540               ;# 145.800 um
+set aspect 2.0                  ;# core width over height, about
 set core_margin 1.08            ;# die edge to core edge, keeps both macro rows on M4 tracks
 set channel_width 11.0          ;# pin channel inside each facing macro pair
 set pair_gap 0.216              ;# between neighbouring pairs, at least
@@ -45,9 +47,15 @@ set placed_utilization 0.65     ;# cells over core less macros after repair, at 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 40           ;# ps, inside the sign-off's 30 to 47 ps window for port registers
-set bank_gate_cell ICGx5_ASAP7_75t_L
+set clock_cluster_size 64       ;# registers under one leaf buffer, at most
+set clock_cluster_diameter 60   ;# um, span of a leaf cluster
+set clock_buffer_distance 100   ;# um between tree cells, at most
+set bank_gate_cell ICGx8DC_ASAP7_75t_L
+set bank_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set bank_clock_inset 3.0        ;# um from a macro row or clock pin, for the bank clock buffers
 set hold_margin 2               ;# ps, at both corners
-set eco_hold_margin 10          ;# ps, on extracted wires, for the sign-off's own extraction
+set eco_hold_margin 7           ;# ps, on extracted wires: the sign-off was up to 6.1 ps more pessimistic (run 27)
 
 # ROUTING
 # Share of each layer's tracks kept from the global router. M2 and M3 keep

@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/checks.tcl
 source flow/cleanup.tcl
+source flow/scan_order.tcl
 set out_dir $::env(LAYOUT_DIR)
 source flow/corners.tcl
 read_db $out_dir/place.odb
@@ -24,17 +25,50 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# TREE
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
-
-# BANK GATES
-# Each bank gate is moved to the net of the tree's root buffer and sized up,
-# so that its macros are clocked ahead of the registers. The early clock gives
-# the macro inputs their hold margin and the read paths more time.
+# ROOT GATES AT THEIR REGISTERS
+# A unit's registers spread over the band, so its root gate goes to their
+# centroid and the branch behind it starts where its loads are. The placer
+# had left the gates of the smaller units far from theirs.
 proc net_driver {net} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
     return ""
 }
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+foreach iterm [$clock_net getITerms] {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match u_bank* [$gate getName]]} continue
+    set x 0.0
+    set y 0.0
+    set loads 0
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set box [[$load getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr loads
+    }
+    if {$loads == 0} { error "root gate [$gate getName] clocks nothing" }
+    place_inst -name [$gate getName] -location [list [expr {$x / $loads / $dbu}] [expr {$y / $loads / $dbu}]]
+    puts "Root gate [$gate getName] at the centroid of its $loads loads"
+}
+
+# REGISTER TREE
+# Leaf clusters of up to 64 registers within 60 um take one BUFx12 each
+# where the default clusters took one for every 34, and no cell of the tree
+# is further than 100 um from the next. Run 27 gives the leaf count and the
+# clock power before and after.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance
+
+# BANK GATES
+# Each bank gate moves to the net of the tree's root buffer and is sized up,
+# so that its macros are clocked ahead of the registers that drive their
+# inputs. The tree builder would balance the bank nets against the register
+# tree and give that lead away, so they are built here. Every macro gets a
+# buffer beside its clock pin, a buffer west and one east of the gate drive
+# these from the band's edge, and the gate sits between them.
 proc root_net {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set driver [net_driver $net]
@@ -47,8 +81,12 @@ proc root_net {net} {
     }
     error "no root above [$net getName]"
 }
+proc centre {box} {
+    global dbu
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
 set gate_master [[ord::get_db] findMaster $bank_gate_cell]
-set gated_nets {}
+foreach {pin net} $macro_clocks { $pin connect $net }
 foreach bank {0 1 2 3} {
     set gate [$block findInst "u_bank$bank.u_clock_gate.u_cell"]
     if {$gate eq "NULL"} { error "no clock gate for bank $bank" }
@@ -57,11 +95,60 @@ foreach bank {0 1 2 3} {
     $clock_pin disconnect
     $clock_pin connect $root
     $gate swapMaster $gate_master
-    lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
+
+    # Macro pins and the band's edge on the side of the data macros
+    set macro_pins {}
+    set north [expr {$bank < 2}]
+    set edge [expr {$north ? 1e9 : -1e9}]
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set macro [$load getInst]
+        if {![[$macro getMaster] isBlock]} { error "bank $bank gate drives [$macro getName], not a macro" }
+        lappend macro_pins $load
+        if {[[$macro getMaster] getName] ne "fakeram7_64x256"} continue
+        set box [$macro getBBox]
+        set edge [expr {$north ? min($edge, [$box yMin] / double($dbu)) : max($edge, [$box yMax] / double($dbu))}]
+    }
+    if {[llength $macro_pins] != 5} { error "bank $bank gate drives [llength $macro_pins] macros, not 5" }
+    set edge [expr {$north ? $edge - $bank_clock_inset : $edge + $bank_clock_inset}]
+
+    # Pin buffers, up the channel beside each clock pin
+    set mouths {}
+    foreach load $macro_pins {
+        lassign [centre [$load getBBox]] x y
+        set y [expr {$north ? $y - $bank_clock_inset : $y + $bank_clock_inset}]
+        set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell $macro_clock_buffer \
+            -buffer_name u_bank${bank}_macro_clock -net_name u_bank${bank}_macro_clock -location [list $x $y]]
+        lappend mouths [list $x "[get_full_name $buffer]/A"]
+    }
+    set mouths [lsort -real -index 0 $mouths]
+
+    # West and east buffers, and the gate between them
+    set middle [expr {([lindex $mouths 0 0] + [lindex $mouths end 0]) / 2.0}]
+    set sides {}
+    foreach side {west east} {
+        set members [lmap mouth $mouths {
+            if {($side eq "west") == ([lindex $mouth 0] < $middle)} { set mouth } else continue
+        }]
+        if {[llength $members] == 0} continue
+        set x 0.0
+        foreach mouth $members { set x [expr {$x + [lindex $mouth 0]}] }
+        set x [expr {$x / [llength $members]}]
+        insert_buffer -load_pins [get_pins [lmap mouth $members { lindex $mouth 1 }]] -buffer_cell $bank_clock_buffer \
+            -buffer_name u_bank${bank}_clock_$side -net_name u_bank${bank}_clock_$side -location [list $x $edge]
+        lappend sides $x
+    }
+    place_inst -name [$gate getName] -location [list [expr {([lindex $sides 0] + [lindex $sides end]) / 2.0}] $edge]
+    puts "Bank $bank: gate at [format %.1f [expr {([lindex $sides 0] + [lindex $sides end]) / 2.0}]] [format %.1f $edge], [llength $macro_pins] macro buffers"
 }
-foreach {pin net} $macro_clocks { $pin connect $net }
-clock_tree_synthesis -buf_list $clock_buffers -clk_nets $gated_nets -max_skew $clock_max_skew
 detailed_placement
+
+# SCAN CHAINS BEHIND THE TREE
+# The chains are cut anew along the leaf clusters of each gated branch, so
+# that a shift path rarely crosses from one leaf to another and needs no
+# hold delay.
+order_scan_chains $out_dir/scan_chains_cts.txt
 
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets now count from the registers' mean clock arrival.
@@ -75,6 +162,11 @@ estimate_parasitics -placement
 # counted, and those that feed macro inputs apart.
 repair_design
 repair_timing -setup -repair_tns 100
+
+# POWER RECOVERY
+# Cells on paths with slack go back down in size and threshold, at the slow
+# corner, before the hold cells go in.
+repair_timing -recover_power 100
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $hold_margin

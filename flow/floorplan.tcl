@@ -55,31 +55,17 @@ if {[array size bank_macro] != 20} { error "expected 20 bank macros, found [arra
 set row_height 0.27
 set site_width 0.054
 set pair_width [expr {2 * $macro_width + $channel_width}]
-set core_area [expr {$cell_area / $utilization + $macro_area}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-# Neighbouring pairs stand back to back, and their M4 obstructions need a gap
-# that the router accepts: 0.044 um was reported as a spacing violation.
-set min_width [expr {4 * $pair_width + 3 * $pair_gap}]
-if {$core_width < $min_width} {
-    puts "Core width [format %.1f $core_width] um is under the macro rows' [format %.1f $min_width] um, widened"
-    set core_width $min_width
-}
-set rows [expr {int(round($core_area / $core_width / $row_height))}]
-set min_rows [expr {int(ceil((2 * $macro_height + $min_band) / $row_height))}]
-if {$rows < $min_rows} {
-    puts "Core height [format %.1f [expr {$rows * $row_height}]] um leaves too low a band, raised"
-    set rows $min_rows
-}
-# The nearest count of 8k+4 rows, so that the utilization stays nearest its aim
-set rows [expr {$rows + (12 - $rows % 8) % 8}]
-if {$rows - 8 >= $min_rows && abs($rows - 8 - $core_area / $core_width / $row_height) < abs($rows - $core_area / $core_width / $row_height)} {
-    incr rows -8
-}
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width [expr {max($sites * $site_width, $min_width)}]
-set sites [expr {int(ceil($core_width / $site_width - 1e-9))}]
+# The outline is the one released with 1.0, which the parent's floorplan
+# holds. The utilization that it gives is printed below and checked against
+# its aim outside the flow.
+set rows $core_rows
+set sites $core_sites
 set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set min_width [expr {4 * $pair_width + 3 * $pair_gap}]
+if {$core_width < $min_width} { error "core width $core_width um is under the macro rows' $min_width um" }
+if {$rows % 8 != 4} { error "$rows rows put the macro pins off the M4 tracks" }
+if {$rows * $row_height < 2 * $macro_height + $min_band} { error "$rows rows leave too low a band" }
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -39,6 +39,28 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "Swapped $swapped flops to scan flops"
+
+# CLOCK GATES FROM SYNTHESIS
+# The gates that synthesis infers have their test enable tied low, which
+# would stop the registers behind them in scan shift. Each takes scan_en, as
+# the instantiated gates do.
+set test_enabled 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq "NULL"} { error "clock gate [$inst getName] has no test enable" }
+    if {[$net getName] eq [$scan_enable getName]} continue
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] } }
+    if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
+        error "clock gate [$inst getName] has its test enable on [$net getName], neither scan_en nor a low tie"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr test_enabled
+}
+puts "Connected the test enable of $test_enabled clock gates to scan_en"
 global_connect
 require_supplies
 
