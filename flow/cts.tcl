@@ -56,7 +56,7 @@ foreach iterm [$clock_net getITerms] {
 # REGISTER TREE
 # Leaf clusters of up to 64 registers within 60 um take one BUFx12 each
 # where the default clusters took one for every 34, and no cell of the tree
-# is further than 100 um from the next. Run 27 gives the leaf count and the
+# is further than 100 um from the next. Run 28 gives the leaf count and the
 # clock power before and after.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
