@@ -41,7 +41,7 @@ FLOW_COMMON = flow/config.tcl flow/libraries.tcl flow/checks.tcl flow/cleanup.tc
 FLOW_CORNERS = flow/config.tcl flow/corners.tcl flow/checks.tcl flow/cleanup.tcl flow/report.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish gds handoff views image route-image early equiv equiv-place check-floorplan bench signoff own-checks model ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish gds handoff views image route-image early equiv equiv-place check-floorplan bench signoff own-checks scan-order model ci clean FORCE
 
 all: gds
 
@@ -215,8 +215,10 @@ equiv-place: $(LAYOUT_DIR)/place.def
 
 # SIGN-OFF
 # The whole sign-off of the routed layout, then the project's own checks.
+# SIGNOFF_FLAGS=--release makes it the release run, and --record renews
+# runs/signoff.csv.
 signoff: $(LAYOUT_DIR)/final.gds $(NETLIST) $(COMMITTED_VIEWS)
-	signoff run $(SIGNOFF) $(SIGNOFF_VARS) -j $(THREADS) --out $(BUILD)/signoff
+	signoff run $(SIGNOFF) $(SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory own-checks
 
 own-checks:
@@ -224,7 +226,15 @@ own-checks:
 	$(MAKE) --no-print-directory reset-xcheck
 	$(MAKE) --no-print-directory reset-xcheck-routed
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains_cts.txt
+	$(MAKE) --no-print-directory scan-order SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains_cts.txt
 	$(MAKE) --no-print-directory targets
+
+# The shift simulation sees each chain's length and inversion, not its order,
+# so the order of every chain in the final database is held to the list that
+# the clock tree stage wrote.
+scan-order:
+	LAYOUT_DIR=$(LAYOUT_DIR) SCAN_CHAINS=$(SCAN_CHAINS) $(PNR_RUN) -log $(LAYOUT_DIR)/scan_check.log flow/scan_check.tcl > /dev/null
+	@grep '^Scan chains' $(LAYOUT_DIR)/scan_check.log
 
 # The function checks: lock, design description, every bench run, coverage,
 # mutants and the planted faults.
