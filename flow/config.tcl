@@ -50,10 +50,11 @@ set clock_max_skew 40           ;# ps, inside the sign-off's 30 to 47 ps window 
 set clock_cluster_size 64       ;# registers under one leaf buffer, at most
 set clock_cluster_diameter 60   ;# um, span of a leaf cluster
 set clock_buffer_distance 100   ;# um between tree cells, at most
+set register_clock_delays 2     ;# root buffers of the register tree behind the bank gates' tap
 set bank_gate_cell ICGx8DC_ASAP7_75t_L
 set bank_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
-set bank_clock_inset 3.0        ;# um from a macro row or clock pin, for the bank clock buffers
+set bank_clock_inset 6.0        ;# um from the data macro row into the band, for the bank clock buffers
 set hold_margin 2               ;# ps, at both corners
 set eco_hold_margin 7           ;# ps, on extracted wires: the sign-off was up to 6.1 ps more pessimistic (run 27)
 

@@ -67,8 +67,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 # so that its macros are clocked ahead of the registers that drive their
 # inputs. The tree builder would balance the bank nets against the register
 # tree and give that lead away, so they are built here. Every macro gets a
-# buffer beside its clock pin, a buffer west and one east of the gate drive
-# these from the band's edge, and the gate sits between them.
+# buffer in the band below its pin channel, a buffer west and one east of the
+# gate drive these, and the gate sits between them.
 proc root_net {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set driver [net_driver $net]
@@ -85,13 +85,22 @@ proc centre {box} {
     global dbu
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
+# The register tree hangs behind delay buffers at its root, and the bank
+# gates take the clock ahead of them, so that the macros lead the registers
+# that drive their inputs by at least 30 ps at FF before hold repair (run 28).
+set root [root_net [[[$block findInst u_bank0.u_clock_gate.u_cell] findITerm CLK] getNet]]
+for {set index 0} {$index < $register_clock_delays} {incr index} {
+    set delay [insert_buffer -net [get_nets [$root getName]] -buffer_cell $clock_root_buffer \
+        -buffer_name clk_register_delay -net_name clk_register_delay]
+    set root [[[$block findInst [get_full_name $delay]] findITerm A] getNet]
+}
+
 set gate_master [[ord::get_db] findMaster $bank_gate_cell]
 foreach {pin net} $macro_clocks { $pin connect $net }
 foreach bank {0 1 2 3} {
     set gate [$block findInst "u_bank$bank.u_clock_gate.u_cell"]
     if {$gate eq "NULL"} { error "no clock gate for bank $bank" }
     set clock_pin [$gate findITerm CLK]
-    set root [root_net [$clock_pin getNet]]
     $clock_pin disconnect
     $clock_pin connect $root
     $gate swapMaster $gate_master
@@ -112,11 +121,13 @@ foreach bank {0 1 2 3} {
     if {[llength $macro_pins] != 5} { error "bank $bank gate drives [llength $macro_pins] macros, not 5" }
     set edge [expr {$north ? $edge - $bank_clock_inset : $edge + $bank_clock_inset}]
 
-    # Pin buffers, up the channel beside each clock pin
+    # Pin buffers, in the band below each pin channel. They stand back from
+    # the channel's mouth, where its data wires fan out into the band: at the
+    # mouth the narrow revision's global route overflowed (run 28).
     set mouths {}
     foreach load $macro_pins {
-        lassign [centre [$load getBBox]] x y
-        set y [expr {$north ? $y - $bank_clock_inset : $y + $bank_clock_inset}]
+        set x [lindex [centre [$load getBBox]] 0]
+        set y $edge
         set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
         set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell $macro_clock_buffer \
             -buffer_name u_bank${bank}_macro_clock -net_name u_bank${bank}_macro_clock -location [list $x $y]]
