@@ -245,14 +245,20 @@ bench:
 narrow-floorplan:
 	$(MAKE) --no-print-directory REVISION=narrow check-floorplan
 
-# Every step runs, and the last line counts them.
-CI_STEPS = bench place equiv equiv-place early check-floorplan narrow-floorplan reset-xcheck scan-shift
+# Every step runs, and the last line counts them. The function checks (8
+# threads) run beside the layout steps (6 threads), and their log follows.
+CI_STEPS = place equiv equiv-place early check-floorplan narrow-floorplan reset-xcheck scan-shift
 ci:
+	@mkdir -p $(BUILD)
 	@passed=0; failed=0; \
+	$(MAKE) --no-print-directory bench THREADS=8 > $(BUILD)/ci_bench.log 2>&1 & bench=$$!; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory $$step THREADS=6; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
+	if wait $$bench; then passed=$$((passed + 1)); else failed=$$((failed + 1)); bench_failed=1; fi; \
+	cat $(BUILD)/ci_bench.log; \
+	if [ -n "$$bench_failed" ]; then echo "ci: bench failed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
