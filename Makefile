@@ -226,14 +226,15 @@ own-checks:
 	$(MAKE) --no-print-directory reset-xcheck
 	$(MAKE) --no-print-directory reset-xcheck-routed
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains_cts.txt
-	$(MAKE) --no-print-directory scan-order SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains_cts.txt
+	$(MAKE) --no-print-directory scan-order
 	$(MAKE) --no-print-directory targets
 
 # The shift simulation sees each chain's length and inversion, not its order,
 # so the order of every chain in the final database is held to the list that
 # the clock tree stage wrote.
+SCAN_ORDER ?= $(LAYOUT_DIR)/scan_chains_cts.txt
 scan-order:
-	LAYOUT_DIR=$(LAYOUT_DIR) SCAN_CHAINS=$(SCAN_CHAINS) $(PNR_RUN) -log $(LAYOUT_DIR)/scan_check.log flow/scan_check.tcl > /dev/null
+	LAYOUT_DIR=$(LAYOUT_DIR) SCAN_CHAINS=$(SCAN_ORDER) $(PNR_RUN) -log $(LAYOUT_DIR)/scan_check.log flow/scan_check.tcl > /dev/null
 	@grep '^Scan chains' $(LAYOUT_DIR)/scan_check.log
 
 # The function checks: lock, design description, every bench run, coverage,

@@ -33,7 +33,13 @@ set first_overflow [require_overflow_within [utl::teeStringEnd] $overflow_allowa
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired here only where it misses: a margin just under zero stops
+# the repair from padding ends that meet hold, which the route-stage ECO
+# then times on extracted wires with its measured margin. With the clock tree
+# stage's 2 ps this step had added 2,303 cells and left the least slack at
+# 7.8 ps (run 28).
+set route_hold_margin -0.5
+repair_timing -hold -hold_margin $route_hold_margin
 remove_unloaded_cells
 detailed_placement
 check_placement -verbose
