@@ -5,7 +5,7 @@ RECOVERY_SCRIPT = python3 scripts/recovery.py
 CLOCK_REPORT_DIR = $(RECOVERY_DIR)/clock_report
 
 RECOVERY_STEPS = recovery-power recovery-stages recovery-holds recovery-clocks
-.PHONY: recovery-record $(RECOVERY_STEPS)
+.PHONY: recovery-record recovery-compare $(RECOVERY_STEPS)
 
 recovery-power:
 	@mkdir -p $(RECOVERY_DIR)
@@ -28,6 +28,14 @@ recovery-clocks:
 	    $(PNR_RUN) -log $(RECOVERY_DIR)/clock_report.log flow/clock_report.tcl > /dev/null
 	$(RECOVERY_SCRIPT) clocks $(LAYOUT_DIR) $(SIGNOFF_DIR) --clock-report $(CLOCK_REPORT_DIR) \
 	    --out $(RECOVERY_DIR)/clocks.tsv
+
+# COMPARE_A and COMPARE_B are each NAME=LAYOUT_DIR,SIGNOFF_DIR,RECOVERY_DIR, where
+# RECOVERY_DIR holds the tables that the steps above wrote for that layout.
+COMPARE_OUT ?= $(RECOVERY_DIR)/compare.tsv
+
+recovery-compare:
+	@test -n "$(COMPARE_A)" -a -n "$(COMPARE_B)" || { echo "recovery-compare: set COMPARE_A and COMPARE_B"; exit 2; }
+	$(RECOVERY_SCRIPT) compare $(COMPARE_A) $(COMPARE_B) --out $(COMPARE_OUT)
 
 # Every step runs, and the last line counts them.
 recovery-record:

@@ -17,6 +17,7 @@ CLOCK_PORTS = ("clk", "pclk")
 POWER_TOLERANCE_MW = 0.01
 ARRIVAL_TOLERANCE_NS = 1e-5     # sink mean against the sign-off's own clock arrival figure
 AGREEMENT_TOLERANCE_PS = 2.0    # layout tool's register clock arrivals against the sign-off's
+ROUNDED_TOLERANCE_PS = 0.5      # recorded insertion means, rounded to 0.1 ps, against the sign-off's figures
 CONE_LIMIT = 20000              # pins visited ahead of one hold cell, at most
 GATES = re.compile(r"^ICG")
 HOLD = re.compile(r"^hold\d")
@@ -908,6 +909,197 @@ def clocks(arguments, record):
     return 0
 
 
+# COMPARISON
+def configuration(text):
+    name, _, folders = text.partition("=")
+    parts = folders.split(",")
+    if not name or len(parts) != 3 or not all(parts):
+        raise argparse.ArgumentTypeError(f"{text!r} is not NAME=LAYOUT_DIR,SIGNOFF_DIR,RECOVERY_DIR")
+    return (name, *parts)
+
+
+class Tables:
+    def __init__(self, path, what):
+        self.path = need(path, what)
+        self.tables = {}
+        rows = None
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                line = line.rstrip("\n")
+                if line.startswith("# FAIL"):
+                    raise Missing(f"{path} records a failed run: {line[len('# FAIL '):]}")
+                if line.startswith("# "):
+                    rows = self.tables.setdefault(line[2:], [])
+                    continue
+                if rows is None or not line:
+                    raise Missing(f"unparsed line {number} of {path}")
+                rows.append(next(csv.reader([line], delimiter="\t")))
+
+    def find(self, title):
+        # Most titles end in the folder that the table was made from.
+        for name, rows in self.tables.items():
+            if name == title or name.startswith(title + " ("):
+                if not rows:
+                    raise Missing(f"missing header of '{title}' in {self.path}")
+                return name, rows
+        raise Missing(f"missing table '{title}' in {self.path}")
+
+    def folder(self, title):
+        name, _ = self.find(title)
+        found = re.search(r"\(([^()]+)\)$", name)
+        if not found:
+            raise Missing(f"missing folder in the title '{name}' of {self.path}")
+        return found.group(1)
+
+    def column(self, title, column):
+        _, rows = self.find(title)
+        if column not in rows[0]:
+            raise Missing(f"missing column {column} of '{title}' in {self.path}")
+        for row in rows[1:]:
+            if len(row) != len(rows[0]):
+                raise Missing(f"unparsed row '{row[0]}' of '{title}' in {self.path}")
+        return rows[0].index(column), rows[1:]
+
+    def number(self, title, row, index):
+        try:
+            return float(row[index])
+        except ValueError:
+            raise Missing(f"unparsed value '{row[index]}' in row '{row[0]}' of '{title}' in {self.path}")
+
+    def value(self, title, key, column):
+        index, rows = self.column(title, column)
+        matches = [row for row in rows if row[:len(key)] == list(key)]
+        label = ", ".join(key)
+        if not matches:
+            raise Missing(f"missing row '{label}' of '{title}' in {self.path}")
+        if len(matches) > 1:
+            raise Missing(f"row '{label}' repeats in '{title}' of {self.path}")
+        return self.number(title, matches[0], index)
+
+    def total(self, title, role, column):
+        index, rows = self.column(title, column)
+        role_index, _ = self.column(title, "role")
+        return sum(self.number(title, row, index) for row in rows if row[role_index] == role)
+
+
+def read_port_skews(signoff):
+    path = need(os.path.join(signoff, "report.json"), "sign-off report")
+    with open(path) as handle:
+        checks = json.load(handle).get("checks", {})
+    if "clocks" not in checks:
+        raise Missing(f"missing check clocks in {path}")
+    items = {item.get("name"): item.get("text", "") for item in checks["clocks"].get("items", [])}
+    skews = {}
+    for mode, corner in SCENES:
+        name = f"port_skew/{mode}/{corner}/clk"
+        if name not in items:
+            raise Missing(f"missing item {name} of check clocks in {path}")
+        found = re.match(r"(-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?) ns\b", items[name])
+        if not found:
+            raise Missing(f"unparsed item {name} of check clocks in {path}: {items[name]!r}")
+        skews[mode, corner] = float(found.group(1))
+    return skews
+
+
+def same_folder(first, second):
+    return os.path.realpath(first) == os.path.realpath(second)
+
+
+def compared_figures(name, layout, signoff, folder):
+    need(os.path.join(layout, "final.def"), "final layout DEF")
+    figures, report = read_report(signoff)
+    skews = read_port_skews(signoff)
+    clock_table = Tables(os.path.join(folder, "clocks.tsv"), "recorded clock tables")
+    hold_table = Tables(os.path.join(folder, "holds.tsv"), "recorded hold tables")
+    power_table = Tables(os.path.join(folder, "power.tsv"), "recorded power tables")
+    rows = []
+    problems = []
+
+    # Recorded folders
+    cells_title = "Clock tree cells"
+    holds_title = "Hold cells by kind of path and binding scene"
+    power_title = "Standard-cell power at the busy window"
+    for table, title, expected in ((clock_table, cells_title, layout), (hold_table, holds_title, layout),
+                                   (power_table, power_title, signoff)):
+        recorded = table.folder(title)
+        if not same_folder(recorded, expected):
+            problems.append(f"{name}: {table.path} was made from {recorded}, not {expected}")
+
+    # Insertion and skew
+    insertion_title = "Insertion delay from the sign-off sinks (func mode)"
+    for clock in CLOCK_PORTS:
+        for corner in ("SS", "FF"):
+            mean = clock_table.value(insertion_title, (clock, corner), "mean_ps")
+            signoff_mean = 1000 * figure(figures, f"clock_arrival_{clock}_func_{corner}_ns", report)
+            if abs(mean - signoff_mean) > ROUNDED_TOLERANCE_PS:
+                problems.append(f"{name}: recorded {clock} insertion mean at {corner} is {mean:.1f} ps, "
+                                f"the sign-off's {signoff_mean:.2f} ps (at most {ROUNDED_TOLERANCE_PS} ps apart)")
+            rows.append((f"{clock} insertion mean, {corner}", "ps", f"{mean:.1f}"))
+            if clock == "clk":
+                skew = clock_table.value(insertion_title, (clock, corner), "skew_ps")
+                rows.append((f"{clock} insertion skew (max - min), {corner}", "ps", f"{skew:.1f}"))
+    for mode, corner in SCENES:
+        rows.append((f"clk port-register skew, {mode} {corner}", "ps", f"{1000 * skews[mode, corner]:.2f}"))
+
+    # Hold cells
+    total = hold_table.value(holds_title, ["all hold cells"], "cells")
+    rows.append(("hold cells", "cells", f"{total:.0f}"))
+    by_mode = []
+    for modes, label in (("func", "func only"), ("shift", "shift only"), ("func+shift", "both modes")):
+        count = sum(hold_table.value(holds_title, ["all hold cells"], f"{modes}/{corner}")
+                    for corner in ("SS", "TT", "FF"))
+        by_mode.append(count)
+        rows.append((f"hold cells binding in {label}", "cells", f"{count:.0f}"))
+    untimed = hold_table.value(holds_title, ["all hold cells"], "untimed")
+    by_mode.append(untimed)
+    rows.append(("hold cells with no timed endpoint", "cells", f"{untimed:.0f}"))
+    by_kind = []
+    for kind in KINDS:
+        count = hold_table.value(holds_title, [kind], "cells")
+        by_kind.append(count)
+        rows.append((f"hold cells, {kind}", "cells", f"{count:.0f}"))
+    if sum(by_mode) != total or sum(by_kind) != total:
+        problems.append(f"{name}: hold cells by mode ({sum(by_mode):.0f}) or by kind ({sum(by_kind):.0f}) "
+                        f"do not add up to {total:.0f}")
+
+    # Clock tree cells
+    buffers = clock_table.value(cells_title, ["all clock buffers"], "count")
+    buffer_area = clock_table.value(cells_title, ["all clock buffers"], "area_um2")
+    rows.append(("clock buffers", "cells", f"{buffers:.0f}"))
+    rows.append(("clock buffer area", "um2", f"{buffer_area:.2f}"))
+    rows.append(("clock gates", "cells", f"{clock_table.total(cells_title, 'gate', 'count'):.0f}"))
+
+    # Power
+    rows.append(("clock power, sign-off", "mW", f"{figure(figures, 'clock_power_mw', report):.4f}"))
+    for group in ("clock buffers", "registers", "combinational logic, no hold cells", "hold cells"):
+        wire = "switching of their output wires" if group == "clock buffers" else "switching"
+        value = sum(power_table.value(power_title, [f"{group}, {part}"], "power_mw") for part in ("internal", wire))
+        rows.append((f"{group}, internal and switching", "mW", f"{value:.4f}"))
+    rows.append(("standard cells, total of the groups", "mW",
+                 f"{power_table.value(power_title, ['total'], 'power_mw'):.4f}"))
+
+    # Sign-off figures
+    cells_power = figure(figures, "power_mw", report) - figure(figures, "macro_power_mw", report)
+    rows.append(("cell area, sign-off", "um2", f"{figure(figures, 'cell_area_um2', report):.2f}"))
+    rows.append(("standard-cell power, sign-off (power_mw - macro_power_mw)", "mW", f"{cells_power:.4f}"))
+    rows.append(("setup slack, sign-off", "ps", f"{1000 * figure(figures, 'setup_slack_ns', report):.2f}"))
+    rows.append(("hold slack, sign-off", "ps", f"{1000 * figure(figures, 'hold_slack_ns', report):.2f}"))
+    return rows, problems
+
+
+def compare(arguments, record):
+    first_rows, first_problems = compared_figures(*arguments.first)
+    second_rows, second_problems = compared_figures(*arguments.second)
+    rows = [[label, unit, first, second]
+            for (label, unit, first), (_, _, second) in zip(first_rows, second_rows)]
+    names = [arguments.first[0], arguments.second[0]]
+    record.table(f"{names[0]} beside {names[1]}", ["figure", "unit"] + names, rows)
+    problems = first_problems + second_problems
+    if problems:
+        raise Failed("; ".join(problems))
+    return 0
+
+
 # COMMAND LINE
 def main():
     parser = argparse.ArgumentParser(description="Figures of the power and area recovery record.")
@@ -927,6 +1119,10 @@ def main():
     command.add_argument("signoff")
     command.add_argument("--clock-report", required=True, help="folder of the layout tool's clock report")
     command.set_defaults(run=clocks)
+    command = commands.add_parser("compare", help="figures of two configurations side by side")
+    for order in ("first", "second"):
+        command.add_argument(order, type=configuration, metavar="NAME=LAYOUT_DIR,SIGNOFF_DIR,RECOVERY_DIR")
+    command.set_defaults(run=compare)
     for command in commands.choices.values():
         command.add_argument("--out", help="TSV of the printed tables")
     arguments = parser.parse_args()
