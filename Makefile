@@ -246,15 +246,15 @@ bench:
 narrow-floorplan:
 	$(MAKE) --no-print-directory REVISION=narrow check-floorplan
 
-# Every step runs, and the last line counts them. The function checks (8
-# threads) run beside the layout steps (6 threads), and their log follows.
+# Every step runs, and the last line counts them. The function checks (12
+# threads) run beside the layout steps (4 threads), and their log follows.
 CI_STEPS = place equiv equiv-place early check-floorplan narrow-floorplan reset-xcheck scan-shift
 ci:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; \
-	$(MAKE) --no-print-directory bench THREADS=8 > $(BUILD)/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory bench THREADS=12 > $(BUILD)/ci_bench.log 2>&1 & bench=$$!; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step THREADS=6; then passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory $$step THREADS=4; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	if wait $$bench; then passed=$$((passed + 1)); else failed=$$((failed + 1)); bench_failed=1; fi; \
