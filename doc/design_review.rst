@@ -232,9 +232,9 @@ DR-26 high     The register tree is shortened from   The macros' early clock sta
                setup against +25.6 ps of slack.
 DR-27 medium   The lock holds release 1.2's RTL,     A past release is signed off in a     The README's procedure, tried
                testbench and goals. A clone of       clone of its commit with no lock      once on release 1.1 in a clone of
-               release 1.0 or 1.1 beside it fails    beside it, where ``lock`` compares    aac1717. Pending.
-               sign-off, because ``lock`` differs    nothing and the limits committed with
-               and 1.1's 10,646 um2 and 28.5 mW      the release apply. The README gives
+               release 1.0 or 1.1 beside it fails    beside it, where ``lock`` compares    aac1717: the base ECO's release
+               sign-off, because ``lock`` differs    nothing and the limits committed with run gave SIGNOFF PASS with
+               and 1.1's 10,646 um2 and 28.5 mW      the release apply. The README gives   ``lock`` not applicable (run 30).
                exceed the goals of 10,100 um2 and    the procedure and the make targets of
                25.6 mW.                              each release.
 DR-28 high     Folding the bypass patch into         The fold carries the configuration.   The sign-off's crossings,
