@@ -5,19 +5,20 @@ keflavik_txd,bench_hit_latency_cycles,10
 keflavik_txd,bench_hit_texels_per_clock,2
 keflavik_txd,bench_idle_end_ns,6487.68
 keflavik_txd,bench_idle_start_ns,4611.68
-keflavik_txd,cell_area_um2,10639.4
+keflavik_txd,cell_area_um2,9914.41
 keflavik_txd,core_area_um2,14977.1
 keflavik_txd,die_area_um2,46429
-keflavik_txd,excepted_endpoints,234
+keflavik_txd,excepted_endpoints,238
 keflavik_txd,exceptions,18
-keflavik_txd,hold_slack_ns,0.008787
+keflavik_txd,hold_slack_ns,0.010281
 keflavik_txd,max_delays_ns,0.938
 keflavik_txd,period_ns,0.938
-keflavik_txd,power_mw,78.0246
-keflavik_txd,setup_slack_ns,0.026683
-keflavik_txd,synth_cells,59611
-keflavik_txd,timed_endpoints,57143
-keflavik_txd,wire_length_um,803418
+keflavik_txd,power_mw,74.9831
+keflavik_txd,setup_slack_ns,0.033067
+keflavik_txd,standard_cell_power_mw,25.4454
+keflavik_txd,synth_cells,58412
+keflavik_txd,timed_endpoints,57203
+keflavik_txd,wire_length_um,782655
 keflavik_txd_eco,bench_busy_end_ns,2529.32
 keflavik_txd_eco,bench_busy_start_ns,2080.95
 keflavik_txd_eco,bench_hit_latency_cycles,10
