@@ -7,8 +7,13 @@ HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
 HANDOFF_PROBE_DIR = build/handoff_check_probe/$(REVISION)
 # No stamp holds the checks' thread count, and they run beside other work.
 HANDOFF_CHECK_THREADS ?= 4
-HANDOFF_CHECKS = handoff-gds handoff-lef $(addprefix handoff-timing-,$(HANDOFF_CORNERS)) \
+HANDOFF_CHECKS = handoff-gds handoff-lef handoff-released $(addprefix handoff-timing-,$(HANDOFF_CORNERS)) \
   $(addprefix handoff-spef-,$(HANDOFF_CORNERS)) equiv-route
+
+# The parent's floorplan holds the pins of release 1.1's abstract of each
+# revision, whose table views/released holds, written from that release's
+# committed LEF by scripts/check_handoff.py pin-table.
+RELEASED_PINS = views/released/$(TOP)$(if $(filter narrow,$(REVISION)),_narrow)_1.1_pins.txt
 
 # The views were written without the driving cells, and the comparison
 # leaves them out too. A view lumps each input's routed net into one pin
@@ -27,7 +32,7 @@ ifeq ($(REVISION),narrow)
 HANDOFF_LEF_BASE = --base-def $(BASE_BUILD)/layout/final.def
 endif
 
-.PHONY: handoff-check handoff-gds handoff-lef equiv-route handoff-probe
+.PHONY: handoff-check handoff-gds handoff-lef handoff-released equiv-route handoff-probe
 
 # Every check runs, and the last line counts them.
 handoff-check:
@@ -46,6 +51,9 @@ handoff-gds:
 # ABSTRACT
 handoff-lef:
 	$(HANDOFF_CHECK) lef $(HANDOFF_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def $(HANDOFF_LEF_BASE)
+
+handoff-released:
+	$(HANDOFF_CHECK) released $(HANDOFF_DIR)/$(TOP).lef $(RELEASED_PINS)
 
 # TIMING VIEWS AND PARASITICS
 # $(call readback,SIDE,CORNER,VIEWS,FOLDER) times the view in a wrapper or the
@@ -102,7 +110,7 @@ parent-trial:
 # DAMAGED VIEWS
 # Each check must fail on a copy of its view with one fault. The copies sit
 # beside links to the good views, and each run's output is kept.
-HANDOFF_PROBES = gds lef-move lef-remove liberty spef spef-wire parent netlist
+HANDOFF_PROBES = gds lef-move lef-remove released liberty spef spef-wire parent netlist
 HANDOFF_PROBE_CORNER = tt
 HANDOFF_PROBE_PIN = req_valid
 HANDOFF_PROBE_NET = _000100_
@@ -136,6 +144,12 @@ handoff-probe-gds:
 handoff-probe-lef-move handoff-probe-lef-remove: handoff-probe-lef-%:
 	$(call probe_views,lef-$*,$(TOP).lef,--name $(HANDOFF_PROBE_PIN))
 	$(call expect_fail,lef-$*,$(HANDOFF_CHECK) lef $(HANDOFF_PROBE_DIR)/lef-$*/views/$(TOP).lef $(LAYOUT_DIR)/final.def $(HANDOFF_LEF_BASE),$(HANDOFF_PROBE_PIN))
+
+# The abstract with one pin moved, as the lef-move probe makes it.
+handoff-probe-released:
+	rm -rf $(HANDOFF_PROBE_DIR)/released && mkdir -p $(HANDOFF_PROBE_DIR)/released/views
+	$(HANDOFF_CHECK) damage lef-move $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_PROBE_DIR)/released/views/$(TOP).lef --name $(HANDOFF_PROBE_PIN)
+	$(call expect_fail,released,$(HANDOFF_CHECK) released $(HANDOFF_PROBE_DIR)/released/views/$(TOP).lef $(RELEASED_PINS),$(HANDOFF_PROBE_PIN))
 
 handoff-probe-liberty: $(HANDOFF_CHECK_DIR)/$(TOP)_wrapper.v
 	$(call probe_views,liberty,$(TOP)_$(HANDOFF_PROBE_CORNER).lib,--name $(HANDOFF_PROBE_PIN))
