@@ -217,15 +217,15 @@ DR-25 medium   A bound on rerouted nets taken from   Clock nets are held during 
                move the insertion delay and port     published for release 1.1.            delay and port skew measured
                skew that the integration notes give                                        again), run 25.
                to the parent.
-DR-26 high     The register tree is shortened from   The macros' early clock stays, so the Macro clock lead per bank at FF
-               about 320 ps to 250 ps at SS, but the bank-gate paths are shortened with    and SS before hold repair, and
-               bank-gate paths to the macro clock    the trunk. Before hold repair the     the macro hold-cell count, in the
-               pins (root net, bank gate, seven      registers that drive a macro's inputs clock tree record of release 1.2.
-               buffers, 46 um of channel) are not.   are clocked at least 30 ps after its  Pending.
-               The macros then trail the registers   clock pin at FF, or the delay cells
-               by 20 to 37 ps instead of leading by  that a smaller lead costs are counted
-               34 to 60 ps. The 26 ps of hold at     against the area goal.
-               each macro input at FF then comes
+DR-26 high     The register tree is shortened from   The macros' early clock stays, so the Macro clock lead per bank in the
+               about 320 ps to 250 ps at SS, but the bank-gate paths are shortened with    clock tree record of release 1.2
+               bank-gate paths to the macro clock    the trunk. Before hold repair the     (run 29): at least 37.6 ps at FF
+               pins (root net, bank gate, seven      registers that drive a macro's inputs and 108.5 ps at SS in every bank
+               buffers, 46 um of channel) are not.   are clocked at least 30 ps after its  of both revisions. 241 (base) and
+               The macros then trail the registers   clock pin at FF, or the delay cells   1,045 (narrow) hold cells have a
+               by 20 to 37 ps instead of leading by  that a smaller lead costs are counted macro input as their worst
+               34 to 60 ps. The 26 ps of hold at     against the area goal.                endpoint, and both revisions meet
+               each macro input at FF then comes                                           the area goal with them.
                from delay cells (up to 5,400, about
                345 um2, most of the area goal), and
                the read paths lose 54 to 97 ps of
@@ -249,15 +249,17 @@ DR-28 high     Folding the bypass patch into         The fold carries the config
                with the ECO's configuration, so
                nothing planted a fault in the bypass
                logic.
-DR-29 low      10,100 um2 is 5.1% below the base     The goals bind both revisions as      Whole runs of both revisions of
-               revision's 10,646 um2 but only 4.6%   absolute bounds. The 1.1 figures of   release 1.2 against the goals.
-               below the narrow one's 10,589 um2,    both revisions stand beside them in   Pending.
-               and no narrow power figure was given. the README and the plan (28.5 and
-                                                     28.6 mW, 10,646 and 10,589 um2).
-DR-30 low      The goal's power figure leaves out    The block has no pads, so             The goal's figure against the
-               ``pad_power_mw``, which the idle      ``power_mw - macro_power_mw`` is the  idle check's busy figure in the
-               check subtracts.                      idle check's busy standard-cell       whole runs of release 1.2.
-                                                     figure. The plan says so.             Pending.
+DR-29 low      10,100 um2 is 5.1% below the base     The goals bind both revisions as      Whole and release runs of both
+               revision's 10,646 um2 but only 4.6%   absolute bounds. The 1.1 figures of   revisions of release 1.2 (run
+               below the narrow one's 10,589 um2,    both revisions stand beside them in   29): goals 5 of 5 in each, 9,914
+               and no narrow power figure was given. the README and the plan (28.5 and     and 10,021 um2, 25.45 and 25.56
+                                                     28.6 mW, 10,646 and 10,589 um2).      mW; the README gives the 1.1
+                                                                                           figures beside them.
+DR-30 low      The goal's power figure leaves out    The block has no pads, so             The goal's figure equals the idle
+               ``pad_power_mw``, which the idle      ``power_mw - macro_power_mw`` is the  check's busy standard-cell figure
+               check subtracts.                      idle check's busy standard-cell       in the whole runs of release 1.2
+                                                     figure. The plan says so.             (run 29): pad_power_mw is 0 in
+                                                                                           both.
 ===== ======== ===================================== ===================================== =================================
 
 Results of the model runs are given in Murphi models of the cache rules.

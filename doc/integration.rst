@@ -62,14 +62,60 @@ routed netlist with the patched RTL.
 Release 1.2
 -----------
 
-The head no longer builds release 1.1 by ECO. The bypass is folded into the
-RTL, and release 1.2 builds the folded design of both revisions through the
+Release 1.2 (04e1855) builds the folded design of both revisions through the
 whole flow again, with less standard-cell power and area (the Keflavik-TXD
 implementation plan, section Release 1.2: power and area recovery). The
-function, ports, outline and pins stay those of release 1.1. The clock tree,
-scan order and repair may change, so the clock, scan and timing figures of
-this note will be measured again for release 1.2. Release 1.2 is not signed
-off yet, and the views under ``views/`` at the head are still release 1.0's.
+function, ports, outline, pins, power grid and constraints stay those of
+release 1.1. The figures below come from the release runs of run 29.
+
+What changes for the parent:
+
+* The abstracts. Each 1.2 LEF is byte for byte the 1.0 LEF of its
+  revision. The 1.1 LEFs list the same pins in another order, and the
+  read-back holds every signal pin of each 1.2 abstract to its 1.1
+  position (``make handoff``, step ``handoff-released``, against the pin
+  tables under ``views/released``). Nothing in the parent's floorplan
+  moves.
+* The timing views. All three corners of both revisions are new
+  (``views/``), since the clock tree, the repair and the scan order
+  changed. Load them in place of the 1.1 views.
+* The ``clk`` insertion grows by about 55 ps at SS in the base revision and
+  48 ps in the narrow one: the register tree now hangs behind two root
+  buffers, so that the macros keep their early clock, and its leaves take
+  up to 64 registers. The parent balances its tree to the 1.2 figure of the
+  revision it instantiates.
+* The port-register skew of ``clk`` grows from 5.4 to 18.2 ps in
+  functional mode at SS (base), within the bound of 5% of the period
+  (46.9 ps) that the sign-off's ``clocks`` check holds.
+* The scan chains are cut anew after the clock tree, along the leaf
+  clusters of each gated branch: still 15 ``clk`` chains and chain 15 on
+  ``pclk`` (58 flops), in a new order. Each ``clk`` chain has 796 flops
+  but one of 795, which inverts from ``scan_in`` to ``scan_out`` (chain 10
+  in the base revision, chain 5 in the narrow one). The file
+  ``scan_chains_cts.txt`` in each layout folder gives the order. The ATPG
+  flow must read the 1.2 chains.
+
+====================== ============= ============= ============= =============
+Figure, SS             Base 1.1      Base 1.2      Narrow 1.1    Narrow 1.2
+                       (run 24)      (run 29)      (run 24)      (run 29)
+====================== ============= ============= ============= =============
+``clk`` insertion      311.5 ps      366.5 ps      301.6 ps      349.6 ps
+``pclk`` insertion     246.4 ps      241.0 ps      216.5 ps      234.2 ps
+``clk`` port skew,     5.4 ps        18.2 ps       8.9 ps        15.6 ps
+functional
+``clk`` port skew,     13.9 ps       20.2 ps       22.9 ps       15.6 ps
+shift
+``clk`` insertion, FF  195.6 ps      214.4 ps      184.2 ps      201.9 ps
+(mean)
+====================== ============= ============= ============= =============
+
+The insertion figures are the sign-off's mean arrivals at the registers;
+the port skew is the largest distance of a port register's clock arrival
+from that mean. The 1.1 figures at FF come from release 1.1's layouts
+rebuilt in run 29. The 1.2 timing views carry these latencies in their
+arcs, and their read-back against flat timing passed in both revisions
+with the largest port difference at 0.9 ps (run 29). The parent trial
+routed all 587 pins of both 1.2 abstracts with no violation.
 
 Outline and origin
 ------------------
