@@ -611,6 +611,11 @@ the revision in hand back and fails on any fault:
   narrow revision every pin is also held to the base DEF: the APB pins on
   the new east edge at their base heights and in their base order, and the
   north, south and west pins at their base positions.
+* Since release 1.2 the abstract's outline and every signal pin are also
+  held to the released abstract of the revision (``handoff-released``),
+  whose pins the parent's floorplan holds: the tables under
+  ``views/released`` list release 1.1's, written from that release's LEFs
+  by ``scripts/check_handoff.py pin-table``.
 * Each corner's Liberty view is instantiated in a wrapper that brings out
   every port, with the functional SDC less its driving cells, and compared
   with the routed netlist timed flat on that corner's SPEF with the same
@@ -669,7 +674,8 @@ of the 28 nets holds its macro pin alone and no wiring in the final DEF. The rou
 the RTL.
 
 Each check was seen to fail on a damaged copy of its view (``make
-handoff-probe``): a GDS with one byte inverted, a LEF pin moved or removed,
+handoff-probe``): a GDS with one byte inverted, a LEF pin moved or removed
+(the moved pin fails ``handoff-released`` too, run 29),
 a Liberty view without the timing groups of one input, a SPEF without one
 loaded net, a layout DEF in which one of the 28 unloaded nets has a wire
 (from run 26), and a netlist with an output buffer turned into an inverter.

@@ -63,6 +63,9 @@ Sign-off verdicts
    PASS  record       22 of 22 items passed
    SIGNOFF PASS keflavik_txd_narrow: 32 passed; not applicable: antenna, levels
 
+Each release run is ``make signoff`` itself with ``--release`` passed to
+the sign-off, which runs every check of the whole run and then the release
+bars, so the clone's two runs are also its whole runs of both revisions.
 The narrow release run's figures equal those of the narrow whole run (all
 112 figures of the two reports, but for the simulator's time), so the two
 builds of the narrow layout gave the same result.
@@ -418,6 +421,16 @@ again for 1.2.
    a332b7da4184f88838f1a668f4d85b0da0c086190647fea1d4663b7e9e75ed86  narrow/handoff/keflavik_txd_ss.spef
    9492ae337d69a07198ad71ed816aac2dfedcbbaf4d6ae8e5815a2697b4ad2d48  narrow/handoff/keflavik_txd_tt.lib
    5e30ee3c370a99c9306b9e08defb175f76a312866338f5a74647ecfbc77e5103  narrow/handoff/keflavik_txd_tt.spef
+
+CI
+--
+
+``.ci/run`` in a fresh clone of f0d1dbd with an empty ``HOME`` and nothing
+else running on the machine: ``9 passed, 0 failed``, exit 0 after 1,026 s
+(17.1 minutes). The function checks (bench 171 s, coverage 247 s, mutants
+486 s, faults 535 s, at 12 threads) ran beside the layout steps at 4
+threads. The clone had no locked limits beside it, so its ``lock`` check
+reported nothing to compare.
 
 What this run did not do
 ------------------------
