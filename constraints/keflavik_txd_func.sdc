@@ -1,7 +1,7 @@
 # Times in ps, capacitances in fF
 
 # CLOCKS
-create_clock -name clk -period 938 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -56,9 +56,9 @@ set_output_delay {*}[at_mean_arrival pclk] -min 0 $east_outputs
 set scan_inputs_clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_input_delay {*}[at_mean_arrival clk] 0 $scan_inputs_clk
 set_input_delay {*}[at_mean_arrival pclk] 0 [get_ports {scan_in[15]}]
-set_max_delay 938 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 800 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 938 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay 800 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # WEST: RESETS
@@ -67,15 +67,15 @@ set_false_path -hold -to [get_ports scan_out*]
 # are timed. They are bounded to one core period with no hold check.
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival pclk] 0 [get_ports presetn]
-set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CROSSINGS
 # APB to core: profile and invalidate requests into synchronizers, and the
 # profile value that they qualify. Bounded to one core period, no hold check.
-set_max_delay 938 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Core to APB: acknowledges and the core reset state into synchronizers, and the
 # counter snapshot that the snapshot acknowledge qualifies. Same bound.
-set_max_delay 938 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

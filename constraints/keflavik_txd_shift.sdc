@@ -47,7 +47,7 @@ set_output_delay {*}[at_mean_arrival clk] -min 0 $clk_outputs
 # CROSSINGS
 # The two clocks stay asynchronous in shift, and no chain crosses between them.
 # Paths between them are bounded to one core period, with no hold check.
-set_max_delay 938 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 938 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -5,7 +5,8 @@ Keflavik-TXD decodes ASTC LDR and HDR texture blocks for one texture unit of
 the GPU. It takes quad requests, asks the L1 texture cache only for the blocks
 that miss, keeps decoded blocks in a four-bank cache of 20 SRAM macros, and
 returns RGBA texels to the filter, two a clock on hits. We implement it in
-ASAP7 at 1.066 GHz (938 ps) as one flat level, ``keflavik_txd``, and then fit
+ASAP7 at 1.066 GHz (938 ps), from release 2.0 at 1.25 GHz (800 ps), as one
+flat level, ``keflavik_txd``, and then fit
 the frozen RTL into an outline 6% narrower. Port behaviour is fixed in the
 Keflavik-TXD interface and the units and their signals in the Keflavik-TXD
 microarchitecture. This note adds the floorplan, clocking, budgets and the
@@ -70,8 +71,11 @@ Clocks
 =========== ========== ============================ ==========================
 Clock       Period     Uncertainty (setup, hold)    Source
 =========== ========== ============================ ==========================
-``clk``     938 ps     30 ps, 8 ps                  west edge, one sixth of
-                                                    the LPDDR5X-6400 rate
+``clk``     800 ps     30 ps, 8 ps                  west edge, one sixth of
+                                                    the LPDDR5X-7500 rate
+                                                    (release 2.0; 938 ps and
+                                                    LPDDR5X-6400 up to
+                                                    release 1.2)
 ``pclk``    10 ns      30 ps, 8 ps                  west edge, asynchronous
                                                     to ``clk``
 =========== ========== ============================ ==========================
