@@ -277,3 +277,4 @@ include scripts/targets.mk
 include scripts/handoff.mk
 include scripts/docs.mk
 include scripts/recovery.mk
+include scripts/census.mk
