@@ -218,9 +218,10 @@ foreach scene {slow fast} {
     foreach {pin net} $macro_clocks {
         set name "[[$pin getInst] getName]/clk"
         sta::with_output_to_variable text { report_arrival -scene $scene [get_pins $name] }
-        if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-            puts $report "macro_clock_ps $scene $name $early $late"
+        if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+            error "no rising clock arrival at $name in scene $scene"
         }
+        puts $report "macro_clock_ps $scene $name $early $late"
     }
 }
 close $report
