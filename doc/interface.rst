@@ -16,7 +16,7 @@ Clocks and resets
 =========== ===== ===================================================
 Port        Dir   Function
 =========== ===== ===================================================
-clk         in    core clock, 938 ps
+clk         in    core clock, 800 ps (1.25 GHz)
 pclk        in    APB clock, 10 ns, asynchronous to ``clk``
 rst_n       in    core reset, active low, asynchronous assertion
 presetn     in    APB reset, active low, asynchronous assertion
@@ -113,7 +113,9 @@ The L1 returns exactly one block for each miss request, in the order of the
 miss requests. At most four miss requests are outstanding (sent and not yet
 answered by a block), and the four-entry block FIFO always has room for
 them, so ``blk_ready`` is low only during a core reset. The block stream
-carries nothing else. Blocks carry no identifier and are matched to miss
+carries nothing else: the intake's clock runs for the block stream only
+while a miss request waits or a block is owed, so a block sent with none
+owed may be lost. Blocks carry no identifier and are matched to miss
 requests by order alone. The L1 is in the ``clk`` domain and is reset by the
 same ``rst_n``, and it must drop every block owed for a miss request taken
 before or during a core reset. A block delivered after the reset would be
@@ -140,8 +142,13 @@ Each quad leaves as two pairs, texels 0 and 1 then texels 2 and 3, in
 request order. Lane 0 carries the even texel. A texel is ``{A, B, G, R}`` with
 16 bits a channel (R in [15:0]) for FP16, and ``{32'h0, A, B, G, R}`` with 8
 bits a channel for UNORM8. Once ``tex_valid`` is high the pair and
-``tex_last`` hold until taken. ``tex_ready`` goes only to a two-entry output
-buffer, so the filter may hold it low for any time.
+``tex_last`` hold until taken. The output buffer has three entries, and
+``tex_ready`` goes only to its read pointer, its entry-valid flops, the
+``tex_valid`` flop and a flop that records the transfer for the TEXELS
+counter, so the filter may hold it low for any time. ``tex_data`` and
+``tex_last`` come from the entry under the read pointer through one
+multiplexer a bit. The TEXELS counter counts a pair one clock after it is
+taken.
 
 Texel values
 ------------
@@ -261,10 +268,12 @@ profile each time either side leaves reset, so a core reset alone keeps the
 programmed profile, and an APB reset alone returns the profile to LDR. When
 both sides are in reset, the core waits until the APB reset ends and then
 receives LDR. The core reports its reset to the APB side for 31 clocks after
-the reset ends, longer than two ``pclk`` periods, so the APB side sees a core
-reset of any length and sends the profile again. The first request after a
-core reset is accepted some 60 to 70 clocks after the reset ends (measured in
-the testbench run ``reset_profile``).
+the reset ends (24.8 ns at 800 ps), longer than two ``pclk`` periods, so the
+APB side sees a core reset of any length and sends the profile again. The
+first request after a core reset is accepted some 60 to 75 clocks after the
+reset ends at 800 ps (63 after a long reset and at most 73 after short ones
+in the testbench run ``reset_profile``), since the profile crosses from
+``pclk``.
 
 Hit latency. With ``tex_ready`` high and no earlier request in progress, a
 request accepted at edge E0 whose blocks all hit in one pass gives its first

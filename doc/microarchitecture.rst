@@ -107,6 +107,10 @@ Lookup to lane i, presented in the cycle before the lane's first register
 * ``lane_valid[i]``, ``lane_bank[i][1:0]``, ``lane_x[i][3:0]``,
   ``lane_y[i][3:0]``, ``lane_footprint[3:0]``, ``lane_format``,
   ``lane_group[1:0]`` (issue group of the quad), ``lane_last`` (last group)
+* ``lane_busy[i]``: the descriptor's valid bit with the pass in stage 2 and
+  not waiting, from flip-flops alone and without the tag compare. It is a
+  superset of ``lane_valid[i]`` and opens the lane's clock gate, whose
+  enable would otherwise wait for the tag compare (release 2.0).
 
 Lane i to output, combinational from the lane's last register, so that the
 output buffer is the E8 register:
@@ -120,6 +124,15 @@ Output to all pipeline stages:
   address registers to the lanes' last register holds, and lookup starts no
   macro access. The output stage raises it only when its buffer can take
   every group that the held pipeline could deliver.
+* ``advance_next``: the value that ``advance`` takes at the next edge, which
+  lookup needs for an overlapped issue. From release 2.0 it is formed from
+  the buffer's entry-valid flops and the group being pushed, without
+  ``tex_ready``: the buffer has three entries, so that room for the next
+  group is certain whether or not the filter takes a pair in the current
+  cycle, and hits still flow at two texels a clock. ``tex_ready`` reaches
+  only the read pointer, the entry-valid flops, the ``tex_valid`` flop and
+  the transfer flop that feeds ``count_texels`` one clock after the pair is
+  taken.
 
 Event pulses to the counters: ``count_request`` (intake), ``count_hit`` and
 ``count_miss`` (lookup, each up to 4 per cycle as a count), ``count_texels``
