@@ -42,3 +42,7 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_init -exit
 # FOUR-STATE SIMULATION
 # $(call SIM_FOUR_STATE,TOP,FILE_LIST)
 SIM_FOUR_STATE = $(SIM) sim --threads 1 --seed 1 -nospecify --top $(1) -f $(2)
+
+# UNIT BENCHES
+# $(call SIM_UNIT,TOP,FILE_LIST,PLUSARGS): compiles and runs at once, exit 1 on $error
+SIM_UNIT = $(SIM) sim --threads 1 --seed 1 --top $(1) -f $(2) $(3)
