@@ -248,7 +248,7 @@ narrow-floorplan:
 
 # Every step runs, and the last line counts them. The function checks (12
 # threads) run beside the layout steps (4 threads), and their log follows.
-CI_STEPS = place equiv equiv-place early check-floorplan narrow-floorplan reset-xcheck scan-shift
+CI_STEPS = place equiv equiv-place early check-floorplan narrow-floorplan reset-xcheck scan-shift unit
 ci:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; \
@@ -278,3 +278,4 @@ include scripts/handoff.mk
 include scripts/docs.mk
 include scripts/recovery.mk
 include scripts/census.mk
+include scripts/unit.mk
