@@ -30,6 +30,7 @@ set side_pin_layer M4
 set rail_pitch 0.54
 set strap_pitch_m5 5.4             ;# every 14.6 um tag macro meets at least two pairs (run 15)
 set strap_pitch_m6 10.8
+set strap_offset_m6 7.42           ;# a pair across every tag macro, at y 51.7 and 94.9 um (run 32)
 set mesh_pitch_m7 21.6
 set mesh_pitch_m8 21.6
 set mesh_pitch_m9 21.6

@@ -16,7 +16,12 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset 1.2
+# The M6 pairs are placed to cross the 6 um tall tag macros of both rows:
+# between two pairs (offset 1.2), a tag macro's current ran along the thin M5
+# straps to the next M6 strap, and at 1.25 GHz the four tag macros had the
+# worst drop of the block (run 31: 2.06 to 2.26% against 1.79% for the worst
+# standard cell).
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset $strap_offset_m6
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $mesh_pitch_m7 -offset 2.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch_m8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch_m9 -offset 4.0
