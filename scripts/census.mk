@@ -15,3 +15,19 @@ census:
 	    $(PNR_RUN) -log $(CENSUS_DIR)/$(CENSUS_STAGE).log flow/timing_census.tcl > /dev/null
 	python3 scripts/timing_census.py $(CENSUS_DIR)/$(CENSUS_STAGE).rpt --out $(CENSUS_DIR)/$(CENSUS_STAGE).tsv \
 	    | tee $(CENSUS_DIR)/$(CENSUS_STAGE).rst
+
+# HOLD SPREAD
+# The route-stage ECO repairs hold to a margin on the flow's own extraction.
+# The margin is set from this comparison of the final database's hold slacks
+# at FF, as the ECO sees them, with a sign-off run's (SPREAD_SIGNOFF) of the
+# same layout, endpoint by endpoint.
+SPREAD_SIGNOFF ?= $(BUILD)/signoff
+SPREAD_DIR ?= $(BUILD)/hold_spread
+
+.PHONY: hold-spread
+hold-spread:
+	@test -f $(LAYOUT_DIR)/final.odb || { echo "hold-spread: no $(LAYOUT_DIR)/final.odb"; exit 1; }
+	@mkdir -p $(SPREAD_DIR)
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) REPORT=$(SPREAD_DIR)/flow_hold.tsv \
+	    $(PNR_RUN) -log $(SPREAD_DIR)/hold_spread.log flow/hold_spread.tcl > /dev/null
+	python3 scripts/hold_spread.py $(SPREAD_DIR)/flow_hold.tsv $(SPREAD_SIGNOFF) | tee $(SPREAD_DIR)/spread.txt
