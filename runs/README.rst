@@ -161,6 +161,10 @@ Records:
   trial, further DRC windows and the checksums of every 1.2 hand-off file.
 * ``30_release11_without_lock.rst``: release 1.1 signed off again in a clone
   of its commit with no locked limits beside it.
+* ``31_speed_baseline.rst``: release 1.2's RTL and flow at 800 ps through the
+  clock tree stage in both revisions, its failing endpoints by stage, port,
+  unit and cause, power by group and IR drop at 1.25 GHz, and the plan of
+  the speed grade derived from them.
 
 ``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
 role), drawn by
