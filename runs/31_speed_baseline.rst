@@ -83,17 +83,17 @@ Skew is the capture clock less the launch clock with the common-path
 pessimism given back; for a port it is against the port's clock, which the
 budgets place at the registers' mean arrival.
 
-============== ========= ====== ======== ===== ====== ===================================================
-Where          Endpoints WNS ps TNS ps   Gates Skew   Worst path
-============== ========= ====== ======== ===== ====== ===================================================
-port tex_ready 274       -147.1 -11823.1 11.8  -57.7  tex_ready to u_output.u_clock_gate
-lane gate      2         -56.9  -91.7    15.0  -208.5 u_lookup.second_addr to g_lane.u_lane.u_clock_gate
-E7             30        -49.3  -607.4   21.6  -26.3  g_lane.u_lane.weight_e6 to colour_e7
-unpack engine  28        -41.1  -374.1   21.5  -11.4  u_unpack.u_endpoints.unquantized_values to
-                                                      operand_first
-port blk_valid 1         -39.3  -39.3    5.0   -165.2 blk_valid to u_intake.u_clock_gate
-E6             24        -30.6  -347.3   19.5  -16.8  g_lane.u_lane.factor_10_e5 to weight_e6
-============== ========= ====== ======== ===== ====== ===================================================
+================== ========= ====== ======== ===== ====== ===================================================
+Where              Endpoints WNS ps TNS ps   Gates Skew   Worst path
+================== ========= ====== ======== ===== ====== ===================================================
+port tex_ready     274       -147.1 -11823.1 11.8  -57.7  tex_ready to u_output.u_clock_gate
+clock gate enables 2         -56.9  -91.7    15.0  -208.5 u_lookup.second_addr to g_lane.u_lane.u_clock_gate
+E7                 30        -49.3  -607.4   21.6  -26.3  g_lane.u_lane.weight_e6 to colour_e7
+unpack engine      28        -41.1  -374.1   21.5  -11.4  u_unpack.u_endpoints.unquantized_values to
+                                                          operand_first
+port blk_valid     1         -39.3  -39.3    5.0   -165.2 blk_valid to u_intake.u_clock_gate
+E6                 24        -30.6  -347.3   19.5  -16.8  g_lane.u_lane.factor_10_e5 to weight_e6
+================== ========= ====== ======== ===== ====== ===================================================
 
 The 274 ``tex_ready`` endpoints are the output buffer's data registers (256),
 the texel counter, the output and counter clock gates, the buffer's state and
@@ -104,19 +104,19 @@ or write path, or at any other port.
 Failing endpoints by where they end, narrow revision
 ----------------------------------------------------
 
-============== ========= ====== ======== ===== ====== ===================================================
-Where          Endpoints WNS ps TNS ps   Gates Skew   Worst path
-============== ========= ====== ======== ===== ====== ===================================================
-port tex_ready 273       -165.4 -18891.6 13.1  -63.5  tex_ready to u_output.u_clock_gate
-unpack engine  53        -69.2  -1097.2  21.8  -12.5  u_unpack.u_endpoints.unquantized_values to
-                                                      operand_first
-lane gate      2         -59.5  -101.2   15.0  -186.8 u_lookup.second_addr to g_lane.u_lane.u_clock_gate
-port blk_valid 1         -57.0  -57.0    7.0   -169.6 blk_valid to u_intake.u_clock_gate
-E7             37        -54.4  -848.5   21.9  -21.4  g_lane.u_lane.weight_e6 to colour_e7
-E6             33        -44.3  -563.2   18.2  -13.8  g_lane.u_lane.dual_plane_e5 to weight_e6
-E1             3         -11.6  -17.0    20.7  -30.3  u_intake.read_pointer to u_lookup.addr
-E4             2         -6.5   -11.3    23.0  -10.2  g_lane.u_lane.record_e3 to row_start_lower_e4
-============== ========= ====== ======== ===== ====== ===================================================
+================== ========= ====== ======== ===== ====== ===================================================
+Where              Endpoints WNS ps TNS ps   Gates Skew   Worst path
+================== ========= ====== ======== ===== ====== ===================================================
+port tex_ready     273       -165.4 -18891.6 13.1  -63.5  tex_ready to u_output.u_clock_gate
+unpack engine      53        -69.2  -1097.2  21.8  -12.5  u_unpack.u_endpoints.unquantized_values to
+                                                          operand_first
+clock gate enables 2         -59.5  -101.2   15.0  -186.8 u_lookup.second_addr to g_lane.u_lane.u_clock_gate
+port blk_valid     1         -57.0  -57.0    7.0   -169.6 blk_valid to u_intake.u_clock_gate
+E7                 37        -54.4  -848.5   21.9  -21.4  g_lane.u_lane.weight_e6 to colour_e7
+E6                 33        -44.3  -563.2   18.2  -13.8  g_lane.u_lane.dual_plane_e5 to weight_e6
+E1                 3         -11.6  -17.0    20.7  -30.3  u_intake.read_pointer to u_lookup.addr
+E4                 2         -6.5   -11.3    23.0  -10.2  g_lane.u_lane.record_e3 to row_start_lower_e4
+================== ========= ====== ======== ===== ====== ===================================================
 
 Failing endpoints by cause
 --------------------------

@@ -31,3 +31,12 @@ hold-spread:
 	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) REPORT=$(SPREAD_DIR)/flow_hold.tsv \
 	    $(PNR_RUN) -log $(SPREAD_DIR)/hold_spread.log flow/hold_spread.tcl > /dev/null
 	python3 scripts/hold_spread.py $(SPREAD_DIR)/flow_hold.tsv $(SPREAD_SIGNOFF) | tee $(SPREAD_DIR)/spread.txt
+
+# WORST SLACK BY STAGE
+# The worst setup slack at SS of each pipeline stage, unit and port, from a
+# sign-off run's own endpoint table, for the comparison of two releases.
+STAGE_SLACK_SIGNOFF ?= $(BUILD)/signoff
+
+.PHONY: stage-slacks
+stage-slacks:
+	python3 scripts/timing_census.py --signoff $(STAGE_SLACK_SIGNOFF)

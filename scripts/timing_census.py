@@ -8,8 +8,9 @@ tables of the count, the worst slack and the total negative slack of each.
 
 Where: the port that starts or ends the path; the macro read (a macro's
 output starts it) or macro input (it ends on a macro pin); the unpack engine;
-the hit pipeline stage whose register the path loads, E0 (intake) to E8
-(output register); or the unit.
+a clock gate's enable; the hit pipeline stage whose register the path
+loads, E0 (intake) to E8 (output register); or the unit. With --signoff it
+gives the worst setup slack of each group from a sign-off run's SS table.
 
 Cause, first match wins: a clock gate enable; macro clock-to-q; a port's
 budget; wire and fanout (wire delay over 35% of the data path, or a net of
@@ -48,6 +49,8 @@ def where(start, end):
         return 'port ' + strip_bits(start)
     if is_port(end):
         return 'port ' + strip_bits(end)
+    if 'clock_gate' in end or end.startswith('clockgate'):
+        return 'clock gate enables'
     if 'u_macro' in start:
         return 'macro read'
     if 'u_macro' in end:
@@ -162,11 +165,50 @@ def table(title, key, paths):
     return rows
 
 
+def stages(folder, mode, corner):
+    """Worst setup slack of every endpoint group in a sign-off run's table."""
+    path = f'{folder}/timing/{mode}/{corner}/sta.tsv'
+    groups = {}
+    count = 0
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip('\n').split('\t')
+            if fields[0] != 'slack' or fields[1] != 'max' or fields[2] not in ('setup', 'output setup'):
+                continue
+            if len(fields) != 7:
+                raise SystemExit(f'{path}: unparsed slack line: {line.strip()}')
+            slack = 1000.0 * float(fields[4])
+            end = fields[5].rpartition('/')[0] if '/' in fields[5] else fields[5]
+            start = fields[6].rpartition('/')[0] if '/' in fields[6] else fields[6]
+            name = where(start, end)
+            worst, number = groups.get(name, (slack, 0))
+            groups[name] = (min(worst, slack), number + 1)
+            count += 1
+    if not count:
+        raise SystemExit(f'{path}: no setup slack lines')
+    title = f'Worst setup slack by where the path ends ({mode}, {corner})'
+    print(title)
+    print('-' * len(title))
+    print()
+    width = max(len(name) for name in groups)
+    rule = '=' * width + ' ========= ======='
+    print(rule)
+    print('Group'.ljust(width) + ' Endpoints WNS ps')
+    print(rule)
+    for name, (worst, number) in sorted(groups.items(), key=lambda item: item[1][0]):
+        print(f'{name.ljust(width)} {str(number).ljust(9)} {worst:.1f}')
+    print(rule)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
-    parser.add_argument('report')
+    parser.add_argument('report', help='a census report, or with --signoff a sign-off run folder')
     parser.add_argument('--out')
+    parser.add_argument('--signoff', action='store_true',
+                        help='give the worst setup slack of every group from a sign-off run\'s SS table')
     arguments = parser.parse_args()
+    if arguments.signoff:
+        return stages(arguments.report, 'func', 'SS')
     paths = parse(arguments.report)
     with open(arguments.report + '.count') as handle:
         declared = int(re.search(r'failing_endpoints (\d+)', handle.read()).group(1))
