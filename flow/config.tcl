@@ -37,6 +37,8 @@ set mesh_pitch_m9 21.6
 
 # PLACEMENT
 set place_density 0.60           ;# the placer raises it where the rows are fuller
+set pin_registers {tex_ready}   ;# input ports whose registers stand at the pin (run 32)
+set pin_registers_most 16       ;# registers behind such a port, at most
 set signal_layers M2-M7
 set clock_layers M4-M7
 set clk_chains 15
@@ -62,13 +64,15 @@ set eco_hold_margin 7           ;# ps, on extracted wires: the sign-off was up t
 # ROUTING
 # Share of each layer's tracks kept from the global router. M2 and M3 keep
 # some room for pin access, and M4 to M7 give every track to the buses across
-# the band.
-set layer_adjustments {M2 0.10 M3 0.10 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+# the band. At 800 ps three builds (runs 31 and 32) stopped on one M2 edge one track
+# over its 10% reserve, in the band and beside a channel, with free tracks
+# there: M2 keeps 5%.
+set layer_adjustments {M2 0.05 M3 0.10 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 # The narrow revision's 6.5 um pin channels carry each column's 256 write-data
 # trunks and 512 read lines, which fill their M3 at the mouths. No cell pin
 # there needs the M3 share, so that revision gives the router all of M3, in the
 # band too, since the share holds for the whole die.
-set narrow_layer_adjustments {M2 0.10 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+set narrow_layer_adjustments {M2 0.05 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "narrow"} { set layer_adjustments $narrow_layer_adjustments }
 set congestion_iterations 100   ;# a fixed count, which also keeps the router from ending early
 set overflow_allowance 0        ;# tracks over all layers that may go on to detailed routing
