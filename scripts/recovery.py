@@ -636,6 +636,7 @@ def holds(arguments, record):
     area_by_kind = Counter()
     power_by_kind = Counter()
     tracing = Counter()
+    pairs = Counter()
     behind = set()
     for cell in cells:
         found, through_logic = endpoints_of(netlist, cell)
@@ -659,6 +660,8 @@ def holds(arguments, record):
             elif netlist.is_register(start_instance) and netlist.is_register(end_instance):
                 same = tree.branch(start_instance) == tree.branch(end_instance)
                 kind = KINDS[0] if same else KINDS[1]
+                if not same:
+                    pairs[tree.branch(start_instance), tree.branch(end_instance)] += 1
             else:
                 kind = "other"
 
@@ -693,6 +696,10 @@ def holds(arguments, record):
     across = all(sum(by_kind[kind, scene] for scene in scene_names) == by_kind[kind, "all"] for kind in KINDS)
     if not across or sum(by_kind[kind, "all"] for kind in KINDS) != len(cells):
         raise Failed("hold cell kinds do not add up to the hold cells")
+
+    record.table("Hold cells across branches by launching and capturing root gate, the ten largest",
+                 ["launch branch", "capture branch", "cells"],
+                 [[str(launch), str(capture), count] for (launch, capture), count in pairs.most_common(10)])
 
     trace_rows = [[key, tracing[key]] for key in ("one endpoint", "several endpoints", "no endpoint", "through logic",
                                                   "launch agrees", "launch differs", "launch behind logic or a macro",
