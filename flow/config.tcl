@@ -54,6 +54,8 @@ set clock_cluster_size 64       ;# registers under one leaf buffer, at most
 set clock_cluster_diameter 60   ;# um, span of a leaf cluster
 set clock_buffer_distance 100   ;# um between tree cells, at most
 set register_clock_delays 2     ;# root buffers of the register tree behind the bank gates' tap
+set branch_clock_delays {u_unpack.u_clock_gate.u_cell 2}  ;# root gate, buffers ahead of it (run 32)
+set branch_delay_buffer BUFx4_ASAP7_75t_L
 set bank_gate_cell ICGx8DC_ASAP7_75t_L
 set bank_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_buffer BUFx16f_ASAP7_75t_L

@@ -95,6 +95,21 @@ for {set index 0} {$index < $register_clock_delays} {incr index} {
     set root [[[$block findInst [get_full_name $delay]] findITerm A] getNet]
 }
 
+# BRANCH DELAYS
+# Buffers ahead of a root gate clock its branch later. The unpack engine's
+# record registers feed the lookup's write data registers directly, bit for
+# bit, and with the two branches balanced those paths took 1,655 of the 1,666
+# hold cells between branches in the narrow layout of run 32. Two buffers
+# ahead of the unpack gate took the clock tree stage's hold cells from 1,284
+# to 812, with setup at +10.3 ps (run 32).
+foreach {gate count} $branch_clock_delays {
+    if {[$block findInst $gate] eq "NULL"} { error "no root gate $gate for a branch delay" }
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell $branch_delay_buffer \
+            -buffer_name branch_delay -net_name branch_delay
+    }
+}
+
 set gate_master [[ord::get_db] findMaster $bank_gate_cell]
 foreach {pin net} $macro_clocks { $pin connect $net }
 foreach bank {0 1 2 3} {
