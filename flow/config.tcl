@@ -66,10 +66,10 @@ set eco_hold_margin 6           ;# ps, on extracted wires: the sign-off was up t
 # ROUTING
 # Share of each layer's tracks kept from the global router. M2 and M3 keep
 # some room for pin access, and M4 to M7 give every track to the buses across
-# the band. At 800 ps three builds (runs 31 and 32) stopped on one M2 edge one track
-# over its 10% reserve, in the band and beside a channel, with free tracks
-# there: M2 keeps 5%.
-set layer_adjustments {M2 0.05 M3 0.10 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+# the band. At 800 ps four builds (runs 31 and 32) stopped on one M2 or M3
+# edge one track over its 10% reserve, in the band beside the west channels,
+# with free tracks there: M2 and M3 keep 5%.
+set layer_adjustments {M2 0.05 M3 0.05 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 # The narrow revision's 6.5 um pin channels carry each column's 256 write-data
 # trunks and 512 read lines, which fill their M3 at the mouths. No cell pin
 # there needs the M3 share, so that revision gives the router all of M3, in the
