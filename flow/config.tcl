@@ -61,6 +61,7 @@ set bank_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set bank_clock_inset 6.0        ;# um from the data macro row into the band, for the bank clock buffers
 set hold_margin 2               ;# ps, at both corners
+set hold_cell_padding 1         ;# sites kept free on each side of a clock tree stage hold cell
 set eco_hold_margin 6           ;# ps, on extracted wires: the sign-off was up to 5.1 ps more pessimistic on the 2.0 layouts (run 32)
 
 # ROUTING

@@ -198,7 +198,14 @@ foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - [dict size $before]}]
 remove_unloaded_cells
+# Hold cells crowd at the macro pins that they feed: 348 of them, for the 64
+# write data inputs of one macro, stood in 96 um2 by its pin edge at 90% fill,
+# and global routing overflowed M2 there (run 33). One site of padding on
+# each side of every new cell spreads them before legalizing.
+set new_cells [lmap inst [$block getInsts] { if {[dict exists $before [$inst getName]]} continue; set inst }]
+set_placement_padding -instances $new_cells -left $hold_cell_padding -right $hold_cell_padding
 detailed_placement
+set_placement_padding -instances $new_cells -left 0 -right 0
 optimize_mirroring
 check_placement -verbose
 global_connect
