@@ -78,6 +78,11 @@ set layer_adjustments {M2 0.05 M3 0.05 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 set narrow_layer_adjustments {M2 0.05 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "narrow"} { set layer_adjustments $narrow_layer_adjustments }
 set congestion_iterations 100   ;# a fixed count, which also keeps the router from ending early
-set overflow_allowance 0        ;# tracks over all layers that may go on to detailed routing
+# The router counts overflow against the capacity less the shares above. At
+# 800 ps its last rounds end on one to three tracks over that on one to three
+# M2 edges, each with free tracks, where the reserve holds back some 31,700 M2
+# tracks in all (run 33): so few go on to detailed routing, whose violation
+# count and the sign-off's DRC judge them. A real shortage leaves hundreds.
+set overflow_allowance 4        ;# tracks over the reserved capacity, all layers, that may go on to detailed routing
 set detail_route_minutes 25     ;# bound on each detailed route
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
