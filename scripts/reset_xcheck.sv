@@ -75,7 +75,7 @@ module reset_xcheck_tb;
   );
 
   // CLOCKS
-  always #0.469 clk = ~clk;
+  always #0.400 clk = ~clk;
 
   initial begin
     #3.217;
@@ -127,8 +127,17 @@ module reset_xcheck_tb;
                       dut.g_lane[1].u_lane.valid_e7}))  unknown("g_lane[1].u_lane valid bits");
       if ($isunknown(dut.u_output.arrived))             unknown("u_output.arrived");
       if ($isunknown(dut.u_output.next_group))          unknown("u_output.next_group");
-      if ($isunknown({dut.u_output.head_full, dut.u_output.tail_full}))
-                                                        unknown("u_output.head_full or tail_full");
+      if ($isunknown(dut.u_output.entry_valid))         unknown("u_output.entry_valid");
+      if ($isunknown(dut.u_output.read_select))         unknown("u_output.read_select");
+      if ($isunknown(dut.u_output.write_select))        unknown("u_output.write_select");
+      if ($isunknown({dut.u_output.valid_flop, dut.u_output.taken}))
+                                                        unknown("u_output.valid_flop or taken");
+      // taken_last is read only with taken (the pair count), and loads from
+      // an entry's last flag, which is written only with the entry.
+      if (dut.u_output.taken === 1'b1 && $isunknown(dut.u_output.taken_last))
+                                                        unknown("u_output.taken_last");
+      if ($isunknown(dut.u_intake.blocks_owed))         unknown("u_intake.blocks_owed");
+      if ($isunknown(dut.u_intake.request_taken))       unknown("u_intake.request_taken");
       if ($isunknown(dut.u_output.advance_flop))        unknown("u_output.advance_flop");
       if ($isunknown(dut.u_counters.known))             unknown("u_counters.known");
       if ($isunknown(dut.u_counters.reset_state))       unknown("u_counters.reset_state");
