@@ -226,7 +226,8 @@ Clocks
 =========== =============================================================
 Pin         The parent supplies
 =========== =============================================================
-``clk``     938 ps (1.066 GHz), the texture clock of the shader core
+``clk``     800 ps (1.25 GHz) from release 2.0, 938 ps (1.066 GHz) in
+            releases 1.0 to 1.2: the texture clock of the shader core
 ``pclk``    10 ns (100 MHz), asynchronous to ``clk``
 =========== =============================================================
 
@@ -411,7 +412,8 @@ Ports on ``clk``          ``rst_n``, ``req_*``, ``blk_*``, ``tex_*``,
                           ``scan_in[14:0]`` and ``scan_out[14:0]``
 Drive and load            a BUFx4 cell on every input, 5 fF on every output
 Derates                   as in functional mode (section Timing views)
-Between the clocks        bounded to 938 ps with no hold check. No chain
+Between the clocks        bounded to 800 ps (938 ps before release 2.0)
+                          with no hold check. No chain
                           crosses from one clock to the other
 ========================= ==================================================
 
