@@ -15,6 +15,9 @@ for release 1.1's commit (aac1717) alone. Findings DR-26 to DR-30 came from a
 reading of the plan for release 1.2 (section Release 1.2: power and area
 recovery) against the requirements and the released plan, flow scripts and
 run records, looking for faults against the budgets and at mode changes.
+Findings DR-31 to DR-34 came from a reading of the plan for release 2.0
+(section Release 2.0: 1.25 GHz speed grade) against the requirements, the
+release 1.2 layouts timed at 800 ps and the locked limits of that release.
 
 Testbench runs are named by their ``+test=`` value. Flow runs and checks are
 named by what they measure. A row is closed only when its covering run has
@@ -260,6 +263,36 @@ DR-30 low      The goal's power figure leaves out    The block has no pads, so  
                check subtracts.                      idle check's busy standard-cell       in the whole runs of release 1.2
                                                      figure. The plan says so.             (run 29): pad_power_mw is 0 in
                                                                                            both.
+DR-31 high     In release 1.2 ``tex_ready`` reached  A three-entry output buffer:          Run 31: 274 and 273 failing
+               the output buffer's data registers    ``tex_ready`` drives only the read    endpoints from ``tex_ready`` at
+               and the texel counter. At 800 ps      pointer, entry-valid, ``valid_flop``  800 ps. Run 33: ``tex_ready``
+               those paths missed by 92 to 97 ps;    and transfer flops, placed at its     reaches 8 endpoints, +60.0 ps
+               registering ``tex_ready`` would show  pin; the entries and the counters     (base) and +27.6 ps (narrow);
+               a taken pair twice, and the           load from registered state; the read  ``tex_data`` paths +64.3 and
+               ``tex_data`` pins lie up to 268 um    multiplexer into ``tex_data`` is      +66.8 ps; the locked bench's
+               west of ``tex_ready``.                timed as an output path.              back-pressure runs passed in the
+                                                                                           whole and release runs (runs 33,
+                                                                                           34).
+DR-32 high     The bench runs at design.json's       design.json gives ``clk`` 0.800 ns.   The power check's own line in
+               period, so at 0.938 ns power, idle    The M6 strap pairs moved so that one  runs 33 and 34: the workload runs
+               and IR drop were judged at 1.066 GHz  crosses each tag macro, where the     ``clk`` at 0.8 ns. IR drop 1.88%
+               activity, and the narrow revision's   drop was worst (run 32); the M9       (base) and 1.97% (narrow) in the
+               drop on the 1.2 grid reaches about    supply pins stay.                     whole runs of run 33 and the
+               2.51% at 1.25 GHz.                                                          release runs of run 34.
+DR-33 medium   The lock held release 1.2's RTL,      The lock keeps the limits, the top-   ``lock`` passed with the 2.0 RTL
+               which every 2.0 timing change edits,  level testbench, its models, the      in the base revision's whole run
+               so ``lock`` would fail beside it;     cases and the pending row ``*``. A    of run 33 and in the release runs
+               with the testbench locked, a new      new survivor gets its analysis, and a of run 34. Mutants on the 2.0
+               survivor of the 2.0 RTL could get no  missed mutants floor stands in the    RTL: 27 of 30 and 18 of 20, the
+               better test.                          pending list.                         same five survivors as release
+                                                                                           1.0, no new one (Top-level
+                                                                                           testbench, section Surviving
+                                                                                           mutants).
+DR-34 medium   One netlist serves both revisions, so One allowance of 198 um2: the netlist The 2.0 netlist has 8,418.0 um2;
+               growth allowed for the base outline   at most 8,545 um2, each RTL addition  starting utilization 41.7% (base)
+               (about 330 um2) fails the narrow      costed against it (run 32).           and 48.3% (narrow), within one
+               starting utilization check.                                                 point of 42% and 48%, in the own
+                                                                                           checks of runs 33 and 34.
 ===== ======== ===================================== ===================================== =================================
 
 Results of the model runs are given in Murphi models of the cache rules.

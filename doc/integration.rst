@@ -117,6 +117,79 @@ arcs, and their read-back against flat timing passed in both revisions
 with the largest port difference at 0.9 ps (run 29). The parent trial
 routed all 587 pins of both 1.2 abstracts with no violation.
 
+Release 2.0
+-----------
+
+Release 2.0 is Keflavik-TXD for the GPU's faster bin: ``clk`` at 800 ps
+(1.25 GHz), in the same texture unit and the same parent slot, in both
+revisions (the Keflavik-TXD implementation plan, section Release 2.0: 1.25
+GHz speed grade). Release 1.2 stays the 1.066 GHz block. The function,
+ports, outlines, pins, supply pins and port budgets in ps are those of
+release 1.2. The figures below come from the release runs of run 34.
+
+What changes for the parent:
+
+* The clock. ``clk`` runs at 800 ps. ``pclk`` stays at 10 ns and scan
+  shift at 10 ns.
+* The budgets. Each port keeps its budget in ps, so the share left inside
+  the block shrinks by 138 ps. ``set_max_delay`` bounds on the resets, the
+  scan ports and the crossings follow the period (800 ps).
+
+  ==================================== ============================= =============================
+  Ports                                Budget, from the mean port    Left inside the block at
+                                       register arrival (ps)         800 ps (ps)
+  ==================================== ============================= =============================
+  ``req_*``, ``blk_*`` inputs          375 after the edge at most    425
+  ``req_*``, ``blk_*`` outputs         470 before the next edge      330
+  ``tex_*`` inputs (``tex_ready``)     420 after the edge at most    380
+  ``tex_*`` outputs                    420 before the next edge      380
+  ``apb_*`` (``pclk``)                 4,000 each way                6,000
+  ==================================== ============================= =============================
+
+* The abstracts. Each 2.0 LEF is byte for byte the 1.2 LEF of its revision,
+  and the read-back holds every signal pin of each 2.0 abstract to its
+  released position (``handoff-released``). Nothing in the parent's
+  floorplan moves.
+* The timing views. All three corners of both revisions are new, written at
+  800 ps, each corner in a session of its own, from the functional SDC
+  without its driving cells (``views/``). Load them in place of the 1.2
+  views.
+* The insertion and skew. The ``clk`` insertion stays within 7 ps of
+  release 1.2's, but the unpack engine's branch is clocked about 55 ps later
+  than the others (useful skew, run 32), so the spread of the ``clk`` sinks
+  doubles. The port registers are not in that branch, and their skew in
+  functional mode grows to 24.7 ps (base) and 24.5 ps (narrow) at SS,
+  within 40 ps (5% of 800 ps).
+* The scan chains. Still 15 ``clk`` chains and chain 15 on ``pclk`` (58
+  flops), now of 805 or 806 flops each, since 2.0 has 12,139 flops (1.2:
+  11,997). ``scan_chains_cts.txt`` in each layout folder gives the order.
+  The ATPG flow must read the 2.0 chains.
+* Power. 30.90 mW (base) and 30.97 mW (narrow) of standard-cell power and
+  88.4 and 88.5 mW in all over the workload's busy window at TT, against
+  25.45 and 25.56 mW and 75.0 and 75.2 mW in release 1.2. Static drop 1.88%
+  and 1.97%, within the block's 2.5%.
+
+====================== ============= ============= ============= =============
+Figure                 Base 1.2      Base 2.0      Narrow 1.2    Narrow 2.0
+                       (run 29)      (run 34)      (run 29)      (run 34)
+====================== ============= ============= ============= =============
+``clk`` period         938 ps        800 ps        938 ps        800 ps
+``clk`` insertion, SS  366.5 ps      369.1 ps      349.6 ps      355.5 ps
+``clk`` insertion, TT                271.2 ps                    260.6 ps
+``clk`` insertion, FF  214.4 ps      215.7 ps      201.9 ps      206.6 ps
+``pclk`` insertion, SS 241.0 ps      242.6 ps      234.2 ps      235.8 ps
+``pclk`` insertion, FF 145.3 ps      146.6 ps      141.6 ps      141.6 ps
+``clk`` port skew,     18.2 /        24.7 /        15.6 /        24.5 /
+functional, SS / TT /  12.3 /        21.2 /        11.6 /        19.5 /
+FF                     8.8 ps        18.7 ps       9.2 ps        16.8 ps
+``clk`` port skew,     20.2 ps       48.0 ps       15.6 ps       48.7 ps
+shift, SS
+====================== ============= ============= ============= =============
+
+The insertion figures are the sign-off's mean arrivals at the port
+registers; the port skew is the largest distance of a port register's clock
+arrival from that mean.
+
 Outline and origin
 ------------------
 
