@@ -17,9 +17,11 @@ REVISION=narrow``, ``make signoff REVISION=narrow SIGNOFF_FLAGS=--record``.
 The second checkout has no locked limits beside it, so its run shows
 ``lock`` as not applicable; the base run, beside them, passed it. The
 allowance does not bind the base revision, whose global routes ended with
-no overflow: its final DEF at fda595c and the one that the release clone
-built at d32f452 (run 34) are byte for byte the same, and so are the two
-narrow ones.
+no overflow: its final DEF at fda595c and the one that a first build of the
+release clone made at d32f452 were byte for byte the same, and so were the
+two narrow ones. That first build was lost with the build folders before
+the release runs, and run 34 built both layouts again at 4d3ce9c from an
+empty build folder.
 
 Then, on each final layout and its whole run: ``make recovery-record``,
 ``make hold-spread`` and ``make stage-slacks`` (``REVISION=narrow`` for the
