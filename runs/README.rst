@@ -27,6 +27,8 @@ Run Stage                   WNS (ps)  TNS (ps) Hold (ps) Overflow DRC   Cell are
 27  baseline of 1.2, fill   +36.9     0.0      +12.0     0        0     10,720.5
 29  1.2 base, fill          +33.1     0.0      +10.3     0        0     9,914.4
 29  1.2 narrow, fill        +31.5     0.0      +9.2      0        0     10,020.5
+34  2.0 base, fill          +19.2     0.0      +8.4      0        0     9,934.9
+34  2.0 narrow, fill        +22.6     0.0      +8.3      1        0     10,026.8
 === ======================= ========= ======== ========= ======== ===== ==========
 
 === ======================= ====================================================
@@ -83,6 +85,21 @@ Run Check                   Result
                             um2, narrow 25.56 mW and 10,021 um2
 30  release 1.1 without     the base ECO's release run SIGNOFF PASS in a clone
     the lock                of aac1717, ``lock`` not applicable
+31  baseline of release 2.0 release 1.2 at 800 ps through the clock tree:
+                            -146.3 / -160.1 ps, 359 / 404 failing endpoints
+                            (base / narrow), the plan of the speed grade
+32  the speed grade         RTL and flow changes, each from the failing paths
+                            or report that called for it; narrow IR drop
+                            2.498% on the 1.2 grid, 1.97% on the new one
+33  first full pass of 2.0  both revisions SIGNOFF PASS in the whole run; RTL
+                            frozen at 7a9b0ea; hold cells 1,650 / 2,753
+34  release 2.0             whole and release runs of both revisions SIGNOFF
+                            PASS from one clean clone; own checks, pin
+                            read-back and parent trial pass; timing views'
+                            read-back misses its 1.0 ps by up to 0.4 ps; DRC
+                            windows at least 188/480 and 176/450
+35  release 1.2 without     the base revision SIGNOFF PASS in a clone of
+    the lock                04e1855, ``lock`` not applicable
 === ======================= ====================================================
 
 Run 1's slack is synthesis's own layout estimate, and its cell area is the
@@ -91,7 +108,7 @@ RTL (25 files), so their figures belong together. Run 8 comes from a later copy
 of the RTL, synthesized and placed again at each ``LANES`` value. Runs 10 to 12
 share one later copy, and run 13 a later one again, with ``FAx1`` barred. The
 slack of runs 11 and 13 is on the flow's own extraction after routing, and
-that of runs 27 and 29 is the sign-off's, the worst of both modes and all
+that of runs 27, 29 and 34 is the sign-off's, the worst of both modes and all
 corners.
 
 Records:
@@ -165,6 +182,19 @@ Records:
   clock tree stage in both revisions, its failing endpoints by stage, port,
   unit and cause, power by group and IR drop at 1.25 GHz, and the plan of
   the speed grade derived from them.
+* ``32_speed_grade.rst``: the RTL and flow changes of the speed grade, each
+  with the failing paths or report that called for it and its result at
+  the clock tree stage or after routing.
+* ``33_first_full_pass.rst``: the first full pass of release 2.0, both
+  revisions through a whole sign-off, the RTL freeze, worst slack by stage,
+  hold cells by kind, clock tree, power by group and the hold margin, each
+  against release 1.2.
+* ``34_release20.rst``: release 2.0 from one clean clone beside the locked
+  limits: whole and release runs of both revisions, own checks, hand-off
+  read-back, the parent trial, further DRC windows and the checksums of
+  every 2.0 hand-off file.
+* ``35_release12_without_lock.rst``: release 1.2 signed off again in a clone
+  of its commit with no locked limits beside it.
 
 ``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
 role), drawn by
@@ -175,6 +205,9 @@ drawn by ``flow/route_image.tcl`` from its final DEF.
 the routed layouts of release 1.2 (run 29), drawn by ``make route-image``
 (and ``make route-image REVISION=narrow``) with ``flow/route_image.tcl``
 from the final DEFs of the release clone.
+``keflavik_txd_20_route.png`` and ``keflavik_txd_20_narrow_route.png`` are
+the routed layouts of release 2.0 (run 34), drawn the same way from the
+final DEFs of its release clone.
 
 ``keflavik_txd_eco_added.png`` and ``keflavik_txd_eco_narrow_added.png`` are
 generated at release 1.1's commit (aac1717) by ``make eco-image`` (and
