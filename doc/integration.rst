@@ -153,7 +153,12 @@ What changes for the parent:
 * The timing views. All three corners of both revisions are new, written at
   800 ps, each corner in a session of its own, from the functional SDC
   without its driving cells (``views/``). Load them in place of the 1.2
-  views.
+  views. Read back against flat timing (run 34), they part from it by more
+  than the check's 1.0 ps on some ports: up to 1.20 ps on ``tex_data``
+  outputs at SS and 1.36 ps on ``apb_paddr[10]`` at SS, always with less
+  slack in the view, and by at most 0.37 ps the other way on any signal
+  port. The resets and scan ports part by up to 295 and 416 ps at SS, as
+  in every release, and the parent constrains them itself.
 * The insertion and skew. The ``clk`` insertion stays within 7 ps of
   release 1.2's, but the unpack engine's branch is clocked about 55 ps later
   than the others (useful skew, run 32), so the spread of the ``clk`` sinks
