@@ -406,24 +406,6 @@ took 60 to 70 clocks after the end of the reset in the testbench run
 ``reset_profile``. The texture unit must not count on requests being taken
 earlier.
 
-Transfers at the reset edge
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A core reset takes effect within two rising edges of ``clk`` after ``rst_n``
-falls, and the stream port flops take their reset values at the edge at
-which it takes effect. A stream transfer completed at that edge, or at the
-edges just before it after the pin has fallen, is dropped with the reset,
-although both sides saw the handshake. A request taken there returns no
-texels, a block taken there is not stored, and a miss request taken there is
-no longer owed. From the next edge until the reset ends no stream port
-completes a transfer (the Keflavik-TXD interface, section Clocks and resets).
-This is a known weakness of the block, and the design was not changed for it.
-
-The parent must therefore count every stream transfer from the edge at which
-``rst_n`` falls as lost. For the L1 this is the rule above, and for the
-texture unit it means dropping the quads accepted at those edges with the
-others.
-
 Scan
 ----
 

@@ -26,18 +26,19 @@ scan_in     in    [15:0] scan chain inputs, chain 15 on ``pclk``
 scan_out    out   [15:0] scan chain outputs
 =========== ===== ===================================================
 
-Both resets are synchronized inside the block by two flip-flops. A reset
-takes effect within two rising edges of its running clock and ends two edges
-after the pin rises, whatever its length, so a pulse that one edge samples
-low is a whole reset. In this note "the core is in reset" means the
-synchronized ``rst_n`` is asserted, and likewise for the APB side. With
-``test_mode`` at 1 the synchronizers are bypassed and the pins act directly.
+Both resets are synchronized inside the block by two flip-flops. The
+synchronized reset is asserted after the second rising edge of its clock that
+samples the pin low and released after the second that samples it high, so
+a pulse that one edge samples low is a whole reset. In this note "the core is
+in reset" means the synchronized ``rst_n`` is asserted, and likewise for the
+APB side. With ``test_mode`` at 1 the synchronizers are bypassed and the pins
+act directly.
 
-The stream ports are driven by flip-flops, which take their reset values at
-the first edge at which the reset takes effect. A transfer completed at that
-edge or earlier after the pin falls is dropped with the rest of the core's
-state. From the next edge until the reset ends no stream port completes a
-transfer.
+The stream handshake outputs (``req_ready``, ``blk_ready``,
+``blk_miss_valid`` and ``tex_valid``) are low while the core is in reset, so
+no stream transfer completes then. A transfer completed at the first or
+second edge after ``rst_n`` falls is dropped with the core's state.
+``blk_ready`` rises at the first edge after the reset ends.
 
 The scan ports are stitched after placement. In the RTL ``scan_out`` is
 driven low and ``scan_in`` is not read.
@@ -46,7 +47,8 @@ Request stream (north)
 ----------------------
 
 A request is taken on a rising ``clk`` edge with ``req_valid`` and
-``req_ready`` both high. ``req_ready`` comes from a flip-flop.
+``req_ready`` both high. ``req_ready`` comes from a flip-flop, gated by the
+synchronized reset.
 
 =================== ===== ==================================================
 Port                Width Function
@@ -102,17 +104,20 @@ Miss stream and block stream (north)
 Port                Width Function
 =================== ===== ==================================================
 blk_miss_valid      1     a miss request is present, from a flip-flop
+                          gated by the reset
 blk_miss_ready      1     the L1 takes the miss request
 blk_miss_tag        36    tag of the block that is wanted
 blk_valid           1     a block is present
-blk_ready           1     the block is taken, from a flip-flop
+blk_ready           1     the block is taken, from a flip-flop gated by
+                          the reset
 blk_data            128   the ASTC block, bit 0 is bit 0 of the block
 =================== ===== ==================================================
 
 The L1 returns exactly one block for each miss request, in the order of the
 miss requests. At most four miss requests are outstanding (sent and not yet
 answered by a block), and the four-entry block FIFO always has room for
-them, so ``blk_ready`` is low only during a core reset. The block stream
+them, so ``blk_ready`` is low only from a core reset until the first edge
+after it. The block stream
 carries nothing else: the intake's clock runs for the block stream only
 while a miss request waits or a block is owed, so a block sent with none
 owed may be lost. Blocks carry no identifier and are matched to miss
@@ -133,6 +138,7 @@ Texel stream (south)
 Port                Width Function
 =================== ===== ==================================================
 tex_valid           1     a texel pair is present, from a flip-flop
+                          gated by the reset
 tex_ready           1     the filter takes the pair
 tex_data            128   lane 0 in [63:0], lane 1 in [127:64]
 tex_last            1     this is the second pair of the quad
@@ -325,7 +331,9 @@ cache. With bit 0 clear it completes at once and does nothing.
 
 Counters are 32-bit, wrap, and live in the core domain, where a core reset
 clears them. A counter read waits while a snapshot of all four counters is
-taken across to ``pclk``, then returns the asked one.
+taken across to ``pclk``, then returns the asked one. A counter read that a
+core reset cuts completes with ``apb_pslverr`` high and zero data, or
+returns the count from before the reset.
 
 A write to a read-only address, and any access to an address not listed,
 completes at once with ``apb_pslverr`` high and no effect.

@@ -105,16 +105,17 @@ Resets and modes
 ----------------
 
 * Each reset pin (``rst_n`` on ``clk``, ``presetn`` on ``pclk``) is
-  synchronized by two plain flops. Assertion takes effect within two edges of
-  a running clock, and release two edges after the pin rises. With
-  ``test_mode`` at 1 the synchronizers are bypassed.
+  synchronized by two plain flops. The synchronized reset is asserted after
+  the second edge that samples the pin low and released after the second
+  that samples it high. With ``test_mode`` at 1 the synchronizers are
+  bypassed.
 * No scan flop has an asynchronous reset. All registers reset synchronously
   from the synchronizer's output, which is why the root gates open in reset.
 * In a core reset ``req_ready``, ``blk_ready``, ``blk_miss_valid`` and
-  ``tex_valid`` are low from the edge at which the reset takes effect. A
-  transfer completed at that edge or before it is dropped with the core's
-  state. The effect of each reset alone is given in the interface, section
-  Resets alone.
+  ``tex_valid`` are their flops gated by the synchronized reset, so they are
+  low while it is asserted. A transfer completed at the first or second edge
+  after the pin falls is dropped with the core's state. The effect of each
+  reset alone is given in the interface, section Resets alone.
 * The core's reset state crosses to ``pclk`` stretched to 31 clocks after the
   reset ends, so that the APB side sees a reset of any length and sends the
   profile again (DR-19). After a core reset ``req_ready`` stays low until

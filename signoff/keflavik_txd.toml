@@ -137,7 +137,8 @@ reason = "with LANES at 2 both groups carry two texels, so every slot is needed 
 
 # FAULTS
 # The hazards of design review DR-15 (in the testbench's L1) and DR-19 to
-# DR-22, and a request port left open in reset, each fail their bench run.
+# DR-22, a request port left open in reset and a counter snapshot taken again
+# after a core reset, each fail their bench run.
 
 [[fault]]
 patch = "tests/faults/l1_keeps_owed.patch"
@@ -162,6 +163,10 @@ fails = "bench:run/test=reset_profile"
 [[fault]]
 patch = "tests/faults/request_port_open_in_reset.patch"
 fails = "bench:run/test=reset_profile"
+
+[[fault]]
+patch = "tests/faults/snapshot_taken_again_after_reset.patch"
+fails = "bench:run/test=apb"
 
 # Seven faults in the cache bypass, each breaking one promise of the
 # interface note's section Cache bypass.
