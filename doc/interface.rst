@@ -18,8 +18,10 @@ Port        Dir   Function
 =========== ===== ===================================================
 clk         in    core clock, 800 ps (1.25 GHz)
 pclk        in    APB clock, 10 ns, asynchronous to ``clk``
-rst_n       in    core reset, active low, asynchronous assertion
-presetn     in    APB reset, active low, asynchronous assertion
+rst_n       in    core reset, active low, may change at any time,
+                  synchronized inside the block
+presetn     in    APB reset, active low, may change at any time,
+                  synchronized inside the block
 scan_en     in    scan shift enable, 0 in functional mode
 test_mode   in    scan test mode, 0 in functional mode
 scan_in     in    [15:0] scan chain inputs, chain 15 on ``pclk``
@@ -46,7 +48,9 @@ Request stream (north)
 ----------------------
 
 A request is taken on a rising ``clk`` edge with ``req_valid`` and
-``req_ready`` both high. ``req_ready`` comes from a flip-flop.
+``req_ready`` both high. ``req_ready`` comes from a flip-flop. Until a
+request is taken, ``req_valid`` and the request fields may change at any
+edge, and the block takes the fields it sees at the accepting edge.
 
 =================== ===== ==================================================
 Port                Width Function
@@ -75,8 +79,9 @@ of the quad. Texel t (0 to 3) lies in column ``t[0] ? x1 : x0`` and row
 always touched, slot 1 when ``x1_next``, slot 2 when ``y1_next`` and slot 3
 when both are set. Tags of slots that are not touched are ignored. Slots with
 equal 36-bit tags are the same block. Offsets must lie inside the footprint.
-A request with an offset outside it returns texels whose value is not
-specified, but it completes and does not disturb other requests.
+All four texels of a request with an offset outside it are unspecified, but
+the request still gives its two pairs in order and does not disturb other
+requests.
 
 ============== ========= ============== =========
 req_footprint  Footprint req_footprint  Footprint
@@ -125,6 +130,9 @@ be one off.
 Miss requests are sent in request order, then pass order, then slot order
 within a pass. A slot whose block is already in the cache and valid is never
 asked for, unless CTRL.BYPASS is set (section Cache bypass).
+``blk_miss_valid`` is never high while four miss requests are outstanding,
+so the L1 never has to take a fifth, even at an edge at which it delivers a
+block.
 
 Texel stream (south)
 --------------------
@@ -266,21 +274,29 @@ Profile after a core reset. The core starts with no profile, and holds
 under a profile that software did not program. The APB side sends the
 profile each time either side leaves reset, so a core reset alone keeps the
 programmed profile, and an APB reset alone returns the profile to LDR. When
-both sides are in reset, the core waits until the APB reset ends and then
-receives LDR. The core reports its reset to the APB side for 31 clocks after
-the reset ends (24.8 ns at 800 ps), longer than two ``pclk`` periods, so the
+the two resets overlap, in either order, the core receives LDR once both
+have ended. The core's reset state (STATUS[0], section APB register file)
+is held after the reset ends for longer than two ``pclk`` periods, so the
 APB side sees a core reset of any length and sends the profile again. The
 first request after a core reset is accepted some 60 to 75 clocks after the
 reset ends at 800 ps (63 after a long reset and at most 73 after short ones
 in the testbench run ``reset_profile``), since the profile crosses from
-``pclk``.
+``pclk``. It can be accepted a few clocks after the reset ends when a profile
+transfer raised before the APB side saw the reset lands after it (section
+Resets alone).
 
 Hit latency. With ``tex_ready`` high and no earlier request in progress, a
-request accepted at edge E0 whose blocks all hit in one pass gives its first
-pair at E8 and its last at E9 (9 clocks). The same holds for a one-pass hit
-accepted two or more clocks after the previous request, since that request
-no longer holds the lookup. Hit quads, straddling ones included, follow each
-other every two clocks, which is two texels a clock.
+request accepted at edge E0 whose blocks all hit in one pass gives its pairs
+at E8 and E9, and the filter takes them at E9 and E10. Requests take the
+lookup one at a time, at E1 or, if that is later, when the request ahead
+releases it. Each pass of a hit holds the lookup for two clocks, and a
+one-pass hit gives its pairs 7 and 8 clocks after it takes the lookup.
+One-pass hits accepted at E0, E1 and E3, for example, take it at E1, E3 and
+E5, so the second and third give their pairs a clock late. A marked request
+takes the lookup at E1 or, if that is later, one clock after the request
+ahead releases it, because the cache is cleared only once every pass ahead
+of it has hit. Hit quads, straddling ones included, follow each other every
+two clocks, which is two texels a clock.
 
 APB register file (east)
 ------------------------
@@ -305,9 +321,11 @@ Address Name         Kind Function
 ======= ============ ==== ===============================================
 0x000   CTRL         RW   [0] PROFILE: 0 LDR, 1 HDR. [1] BYPASS: 1
                           forces a miss on the first read of every
-                          pass (release 1.1). Reset 0
+                          pass (release 1.1). [31:2] read 0, writes
+                          ignored. Reset 0
 0x004   INVALIDATE   WO   writing [0] = 1 clears the cache; reads 0
-0x008   STATUS       RO   [0] core in reset, [1] profile transfer pending
+0x008   STATUS       RO   [0] core in reset, [1] profile transfer
+                          pending, [31:2] read 0
 0x010   REQUESTS     RO   requests accepted
 0x014   HITS         RO   block lookups that hit
 0x018   MISSES       RO   block lookups that missed
@@ -316,8 +334,8 @@ Address Name         Kind Function
 
 CTRL, STATUS and reads of INVALIDATE complete with no wait state. A CTRL
 write stores PROFILE and BYPASS at once and starts a profile transfer to the
-core as soon as the previous one has finished; STATUS[1] is high until the
-core has taken the last value written.
+core as soon as the previous one has finished. STATUS[1] is high while a
+profile transfer is pending, including the one sent after either reset.
 
 A write of INVALIDATE with bit 0 set waits until the core has taken the
 event, so once it completes, every request accepted later sees an empty
@@ -325,14 +343,20 @@ cache. With bit 0 clear it completes at once and does nothing.
 
 Counters are 32-bit, wrap, and live in the core domain, where a core reset
 clears them. A counter read waits while a snapshot of all four counters is
-taken across to ``pclk``, then returns the asked one.
+taken across to ``pclk``, then returns the asked one. A counter read or
+INVALIDATE write that waits takes at most eight wait states.
 
 A write to a read-only address, and any access to an address not listed,
-completes at once with ``apb_pslverr`` high and no effect.
+completes at once with ``apb_pslverr`` high and no effect. Every access that
+completes with ``apb_pslverr`` high returns zero data.
 
-While the core is in reset, counter reads and INVALIDATE writes complete at
-once with ``apb_pslverr`` high and zero data, and one that is waiting
-completes so. CTRL writes are stored and sent when the core leaves reset.
+STATUS[0] is the core's reset state. It is set at the third ``clk`` edge
+counted from the first that samples ``rst_n`` low and cleared at the 34th
+counted from the first that samples it high, and reaches the register
+through two ``pclk`` flip-flops. While STATUS[0] is 1, counter reads and
+INVALIDATE writes with bit 0 set complete at once with ``apb_pslverr`` high
+and zero data, and one that is still waiting when it rises completes so.
+CTRL writes are stored and sent once STATUS[0] is 0 again.
 
 While the APB side is in reset, ``apb_pready`` is low and no access
 completes. An APB reset returns CTRL to 0 and abandons a waiting access.
@@ -387,5 +411,9 @@ presetn          Returns CTRL to 0 (LDR, BYPASS off) and abandons a
                  texels keep flowing throughout.
 ================ ==========================================================
 
-A duplicate profile transfer or invalidate around a reset is harmless,
-because it carries the current value and the cache is empty or refills.
+A profile transfer or invalidate raised before the APB side sees a core
+reset can land after that reset ends, even when an APB reset has begun
+meanwhile. A profile that lands so lets the core take requests at once under
+that value, and the profile sent afterwards (the programmed value, or LDR
+after an APB reset) clears the cache again. An invalidate that lands so
+clears the cache once more before the next request accepted.
