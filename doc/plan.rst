@@ -341,10 +341,11 @@ E8     format conversion into the output buffer, first pair out
 E9     second pair out
 ====== ================================================================
 
-The last texel leaves at E9, one clock inside the 10-clock limit. The next
-quad's address flops load at E3 of the one before, so hit quads follow every
-two clocks, which is two texels a clock with two lanes, straddling quads
-included. The testbench's workload run prints both figures.
+The last pair is registered at E9 and the filter takes it at E10, at the
+10-clock limit. The next quad's address flops load at E3 of the one before,
+so hit quads follow every two clocks, which is two texels a clock with two
+lanes, straddling quads included. The testbench's workload run prints both
+figures.
 
 Power and IR
 ~~~~~~~~~~~~
@@ -377,7 +378,9 @@ Writing them forced these decisions, which the RTL follows:
   overtake it (DR-21). They are never
   applied at a load that a miss cancels, because the older request's fills
   would then land after the clear.
-* Misses leave one a clock from the miss register in slot order, and records
+* Misses leave the miss register in slot order, one every two clocks with
+  ``blk_miss_ready`` high (+0, +2, +4 and +6 for four), because the register
+  takes a new miss only in the clock after the last one was taken. Records
   are written one a clock in the same order. The replay loads once the last
   record of the pass is written. Fill writes wait while ``advance`` is low.
 * After a fill write the bank's macro outputs are treated as unknown. Nothing
