@@ -401,10 +401,9 @@ Texture unit
 A core reset empties the request queue and drops the quads in progress, so
 requests accepted before it return no texels. The texture unit must share
 ``rst_n`` or drop the quads it still expects. After a core reset
-``req_ready`` stays low until the APB side has sent the profile again, which
-took 60 to 70 clocks after the end of the reset in the testbench run
-``reset_profile``. The texture unit must not count on requests being taken
-earlier.
+``req_ready`` stays low until the profile has arrived from the APB side, and
+the Keflavik-TXD interface (section Cache behaviour) gives how long that
+takes.
 
 Transfers at the reset edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -729,11 +728,11 @@ APB inputs and outputs      0.6 / 0.4 / 0.1       0.5 / 0.3 / 0.1
 
 The resets and the scan ports part from flat timing by 130 to 330 ps. The
 SDC bounds them with ``set_max_delay -ignore_clock_latency``, which a view
-cannot carry, so the parent constrains these ports itself (section Using
-the timing views), and the check only requires that they are timed on both
-sides. All 587 signal ports are pins of every view, and every output has a
-delay arc. The inputs without a full pair of checks are the same at every
-corner of both revisions:
+cannot carry, so the parent constrains these ports itself (section Release
+2.0), and the check only requires that they are timed on both sides. All 587
+signal ports are pins of every view, and every output has a delay arc. The
+inputs without a full pair of checks are the same at every corner of both
+revisions:
 
 =========================== ============ =====================================
 Ports                       View arcs    Reason
