@@ -116,7 +116,7 @@ Resets and modes
   low while it is asserted. A transfer completed at the first or second edge
   after the pin falls is dropped with the core's state. The effect of each
   reset alone is given in the interface, section Resets alone.
-* The core's reset state crosses to ``pclk`` stretched to 31 clocks after the
+* The core's reset state crosses to ``pclk`` stretched to 32 clocks after the
   reset ends, so that the APB side sees a reset of any length and sends the
   profile again (DR-19). After a core reset ``req_ready`` stays low until
   that profile has arrived (DR-22).
