@@ -165,9 +165,17 @@ $(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The hand-off SDCs stand alone: each is the sign-off's SDC with every port
+# budget's clock and reference pin written out, taken with the tree built and
+# the SPEF of all three corners loaded, and with a header that gives each
+# reference pin's arrival against the mean register arrival.
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+$(eval $(call stamp,handoff_sdc,$(LAYOUT_DIR)/final.def $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_SPEFS) $(FLOW_COMMON) flow/handoff_sdc.tcl,$(PNR_RUN)))
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(STAMPS)/handoff_sdc.hash
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	REVISION=$(REVISION) LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SDC=constraints/$(TOP)_$*.sdc OUT=$@ \
+	    $(PNR_RUN) -log $(HANDOFF_WORK)/handoff_sdc_$*.log flow/handoff_sdc.tcl > /dev/null
+	@grep '^reference ' $(HANDOFF_WORK)/handoff_sdc_$*.log
 
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-check
