@@ -758,6 +758,86 @@ def def_nets(path, names):
     return found
 
 
+# HAND-OFF SDC
+
+BUDGET = re.compile(r"^set_(input|output)_delay\s")
+
+
+def read_lines(path, failures):
+    try:
+        with open(path) as stream:
+            text = stream.read()
+    except OSError as error:
+        failures.add("cannot read %s: %s" % (path, error.strerror))
+        return []
+    return text.replace("\\\n", " ").split("\n")
+
+
+def check_sdc(args):
+    failures = Failures("sdc %s" % args.mode)
+
+    # TEXT
+    references = {}
+    for number, line in enumerate(read_lines(args.sdc, failures), 1):
+        if re.match(r"\s*source\b", line):
+            failures.add("line %d holds a source line: %s" % (number, line.strip()))
+        if "/opt" in line:
+            failures.add("line %d names a path under /opt: %s" % (number, line.strip()))
+        match = re.match(r"# (\w+) reference (\S+)$", line)
+        if match:
+            references[match.group(1)] = match.group(2)
+    if not references:
+        failures.add("the header names no reference pin")
+
+    # LOAD
+    if args.status != 0:
+        failures.add("the session that loads the SDC exited with %d" % args.status)
+    loaded = None
+    for line in read_lines(args.report, failures):
+        words = line.split(None, 1)
+        if not words:
+            continue
+        if words[0] == "sdc":
+            loaded = words[1]
+        elif words[0] in ("error", "message"):
+            failures.add("does not load alone: %s" % words[1])
+        else:
+            failures.add("unparsed report line %r" % line)
+    if loaded is None:
+        failures.add("the load report names no SDC")
+
+    # BUDGETS
+    # Every port delay as the timer holds it must count from its clock's
+    # reference pin in the header.
+    budgets = {}
+    for line in read_lines(args.written, failures):
+        if not BUDGET.match(line):
+            continue
+        port = re.search(r"\[get_ports \{([^}]*)\}\]\s*$", line)
+        clock = re.search(r"-clock \[get_clocks \{([^}]*)\}\]", line)
+        pin = re.search(r"-reference_pin \[get_pins \{([^}]*)\}\]", line)
+        if not port or not clock:
+            failures.add("unparsed port delay %r" % line)
+            continue
+        name, clock = port.group(1), clock.group(1)
+        if not pin:
+            failures.add("port %s: the budget on %s has no reference pin" % (name, clock))
+        elif clock not in references:
+            failures.add("port %s: the header names no reference pin for %s" % (name, clock))
+        elif pin.group(1) != references[clock]:
+            failures.add("port %s: the budget on %s counts from %s, not %s" % (name, clock, pin.group(1),
+                                                                             references[clock]))
+        budgets.setdefault(clock, set()).add(name)
+    if not budgets:
+        failures.add("the timer holds no port delay")
+    for clock in sorted(set(references) - set(budgets)):
+        failures.add("no budget counts from %s's reference pin" % clock)
+    for clock in sorted(budgets):
+        print("sdc %s: %d ports on %s, from %s" % (args.mode, len(budgets[clock]), clock, references.get(clock)))
+    failures.finish("%s loads alone, with no source line, and every port budget names its reference pin" %
+                    args.sdc)
+
+
 # DAMAGED VIEWS
 
 def damage(args):
@@ -774,6 +854,8 @@ def damage(args):
         damage_spef(args)
     elif args.kind == "def-wire":
         damage_def_wire(args)
+    elif args.kind.startswith("sdc-"):
+        damage_sdc(args)
     elif args.kind == "netlist":
         text = open(args.source).read()
         pattern = r"^(\s*)BUF\w+(\s+)(\S+)(\s+\(\.A\([^)]*\),\s*\.Y\(%s\)\);)" % re.escape(args.name)
@@ -894,6 +976,28 @@ def damage_def_wire(args):
     print("damage: net %s given a wire on M2" % args.name)
 
 
+REFERENCE = re.compile(r"-clock (\w+) -reference_pin \[get_pins \{([^}]*)\}\]")
+
+
+def damage_sdc(args):
+    lines = open(args.source).read().split("\n")
+    budget = next((index for index, line in enumerate(lines) if REFERENCE.search(line)), None)
+    if budget is None:
+        sys.exit("damage: %s has no port budget with a reference pin" % args.source)
+    if args.kind == "sdc-source":
+        first = next(index for index, line in enumerate(lines) if line.strip() and not line.startswith("#"))
+        lines.insert(first, "source /opt/signoff/sdc.tcl")
+        print("damage: the helper's source line put back ahead of line %d" % (first + 1))
+    elif args.kind == "sdc-helper":
+        lines[budget] = REFERENCE.sub(lambda match: "{*}[at_mean_arrival %s]" % match.group(1), lines[budget], 1)
+        print("damage: line %d takes its clock from at_mean_arrival again" % (budget + 1))
+    else:
+        lines[budget] = REFERENCE.sub(lambda match: "-clock %s -reference_pin [get_pins {%s}]" % (
+            match.group(1), args.name), lines[budget], 1)
+        print("damage: line %d counts from %s" % (budget + 1, args.name))
+    open(args.target, "w").write("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -921,10 +1025,16 @@ def main():
     spef.add_argument("layout_def")
     damaged = commands.add_parser("damage")
     damaged.add_argument("kind", choices=["gds", "lef-move", "lef-remove", "lef-bury", "liberty", "spef", "def-wire",
-                                           "netlist"])
+                                           "netlist", "sdc-source", "sdc-helper", "sdc-pin"])
     damaged.add_argument("source")
     damaged.add_argument("target")
     damaged.add_argument("--name")
+    sdc = commands.add_parser("sdc")
+    sdc.add_argument("mode")
+    sdc.add_argument("sdc")
+    sdc.add_argument("report")
+    sdc.add_argument("written")
+    sdc.add_argument("--status", type=int, required=True)
     table = commands.add_parser("pin-table")
     table.add_argument("lef")
     table.add_argument("table")
@@ -934,7 +1044,7 @@ def main():
     released.add_argument("table")
     args = parser.parse_args()
     {"gds": check_gds, "lef": check_lef, "wrapper": write_wrapper, "timing": check_timing,
-     "spef": check_spef, "damage": damage, "pin-table": write_pin_table, "released": check_released}[args.command](args)
+     "spef": check_spef, "sdc": check_sdc, "damage": damage, "pin-table": write_pin_table, "released": check_released}[args.command](args)
 
 
 if __name__ == "__main__":

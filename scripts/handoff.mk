@@ -7,19 +7,23 @@ HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
 HANDOFF_PROBE_DIR = build/handoff_check_probe/$(REVISION)
 # No stamp holds the checks' thread count, and they run beside other work.
 HANDOFF_CHECK_THREADS ?= 4
-HANDOFF_CHECKS = handoff-gds handoff-lef handoff-released $(addprefix handoff-timing-,$(HANDOFF_CORNERS)) \
-  $(addprefix handoff-spef-,$(HANDOFF_CORNERS)) equiv-route
+HANDOFF_MODES = func shift
+HANDOFF_CHECKS = handoff-gds handoff-lef handoff-released $(addprefix handoff-sdc-,$(HANDOFF_MODES)) \
+  $(addprefix handoff-timing-,$(HANDOFF_CORNERS)) $(addprefix handoff-spef-,$(HANDOFF_CORNERS)) equiv-route
 
 # The parent's floorplan holds the pins of release 1.1's abstract of each
 # revision, whose table views/released holds, written from that release's
 # committed LEF by scripts/check_handoff.py pin-table.
 RELEASED_PINS = views/released/$(TOP)$(if $(filter narrow,$(REVISION)),_narrow)_1.1_pins.txt
 
-# The views were written without the driving cells, and the comparison
-# leaves them out too. A view lumps each input's routed net into one pin
-# capacitance, so with the drivers in place view and flat parted by up to
-# 11 ps on north inputs and 2 ps on outputs (run 22).
-HANDOFF_CHECK_SDC = $(HANDOFF_SDC)
+# The comparison reads the hand-off functional SDC less its driving cells
+# and reference pins, in a session without the sign-off's helper. The views
+# were written without the driving cells: a view lumps each input's routed
+# net into one pin capacitance, so with the drivers in place view and flat
+# parted by up to 11 ps on north inputs and 2 ps on outputs (run 22). The
+# wrapper around a view has no inner pins for a reference pin to name, so
+# both sides count every port budget from the clock's edge at its port.
+HANDOFF_CHECK_SDC = $(HANDOFF_CHECK_DIR)/$(TOP)_readback.sdc
 
 # Largest difference of one port's worst slack, view against flat, in ps.
 HANDOFF_TOLERANCE = 1.0
@@ -55,6 +59,18 @@ handoff-lef:
 handoff-released:
 	$(HANDOFF_CHECK) released $(HANDOFF_DIR)/$(TOP).lef $(RELEASED_PINS)
 
+# CONSTRAINTS
+# $(call sdc_check,MODE,SDC,FOLDER) loads the SDC alone onto the routed
+# netlist in a session that refuses Tcl's source. It fails on a source line or
+# a path under /opt in the file, on any message of the load, and on a port
+# budget that the timer holds without its clock's reference pin.
+sdc_check = { rm -rf $(3) && mkdir -p $(3) && status=0 && { SDC=$(2) HANDOFF_DIR=$(HANDOFF_DIR) OUT_DIR=$(3) \
+  $(PNR_RUN) -log $(3)/load.log scripts/handoff_sdc_load.tcl > /dev/null || status=$$?; } && \
+  $(HANDOFF_CHECK) sdc $(1) $(2) $(3)/load.txt $(3)/written.sdc --status $$status; }
+
+handoff-sdc-%:
+	$(call sdc_check,$*,$(HANDOFF_DIR)/$(TOP)_$*.sdc,$(HANDOFF_CHECK_DIR)/sdc_$*)
+
 # TIMING VIEWS AND PARASITICS
 # $(call readback,SIDE,CORNER,VIEWS,FOLDER) times the view in a wrapper or the
 # routed netlist flat, and lists each port's worst slack.
@@ -69,7 +85,12 @@ $(HANDOFF_CHECK_DIR)/$(TOP)_wrapper.v: FORCE
 	@mkdir -p $(@D)
 	$(HANDOFF_CHECK) wrapper $(HANDOFF_DIR)/$(TOP).v $@
 
-handoff-timing-%: $(HANDOFF_CHECK_DIR)/$(TOP)_wrapper.v
+$(HANDOFF_CHECK_SDC): FORCE
+	@mkdir -p $(@D)
+	$(DROP_DRIVERS) -e 's/ -reference_pin \[get_pins {[^}]*}\]//g' $(HANDOFF_DIR)/$(TOP)_func.sdc > $@
+	@! grep -n -e set_driving_cell -e reference_pin -e '^ *source' $@
+
+handoff-timing-%: $(HANDOFF_CHECK_DIR)/$(TOP)_wrapper.v $(HANDOFF_CHECK_SDC)
 	$(call readback,view,$*,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR)/$*)
 	$(call readback,flat,$*,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR)/$*)
 	$(HANDOFF_CHECK) timing $* $(HANDOFF_CHECK_DIR)/$*/ports_view.txt $(HANDOFF_CHECK_DIR)/$*/ports_flat.txt \
@@ -110,7 +131,7 @@ parent-trial:
 # DAMAGED VIEWS
 # Each check must fail on a copy of its view with one fault. The copies sit
 # beside links to the good views, and each run's output is kept.
-HANDOFF_PROBES = gds lef-move lef-remove released liberty spef spef-wire parent netlist
+HANDOFF_PROBES = gds lef-move lef-remove released sdc-source sdc-helper sdc-pin liberty spef spef-wire parent netlist
 HANDOFF_PROBE_CORNER = tt
 HANDOFF_PROBE_PIN = req_valid
 HANDOFF_PROBE_NET = _000100_
@@ -151,7 +172,18 @@ handoff-probe-released:
 	$(HANDOFF_CHECK) damage lef-move $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_PROBE_DIR)/released/views/$(TOP).lef --name $(HANDOFF_PROBE_PIN)
 	$(call expect_fail,released,$(HANDOFF_CHECK) released $(HANDOFF_PROBE_DIR)/released/views/$(TOP).lef $(RELEASED_PINS),$(HANDOFF_PROBE_PIN))
 
-handoff-probe-liberty: $(HANDOFF_CHECK_DIR)/$(TOP)_wrapper.v
+# The functional SDC with the helper's source line put back, with one budget
+# that takes its clock from the helper again, and with one budget whose
+# reference pin is not in the netlist.
+HANDOFF_PROBE_REFERENCE = no_such_register/CLK
+HANDOFF_PROBE_SDC_FAULT_source = holds a source line
+HANDOFF_PROBE_SDC_FAULT_helper = at_mean_arrival
+HANDOFF_PROBE_SDC_FAULT_pin = $(HANDOFF_PROBE_REFERENCE)
+handoff-probe-sdc-source handoff-probe-sdc-helper handoff-probe-sdc-pin: handoff-probe-sdc-%:
+	$(call probe_views,sdc-$*,$(TOP)_func.sdc,--name $(HANDOFF_PROBE_REFERENCE))
+	$(call expect_fail,sdc-$*,$(call sdc_check,func,$(HANDOFF_PROBE_DIR)/sdc-$*/views/$(TOP)_func.sdc,$(HANDOFF_PROBE_DIR)/sdc-$*/load),$(HANDOFF_PROBE_SDC_FAULT_$*))
+
+handoff-probe-liberty: $(HANDOFF_CHECK_DIR)/$(TOP)_wrapper.v $(HANDOFF_CHECK_SDC)
 	$(call probe_views,liberty,$(TOP)_$(HANDOFF_PROBE_CORNER).lib,--name $(HANDOFF_PROBE_PIN))
 	$(call readback,view,$(HANDOFF_PROBE_CORNER),$(HANDOFF_PROBE_DIR)/liberty/views,$(HANDOFF_PROBE_DIR)/liberty)
 	$(call readback,flat,$(HANDOFF_PROBE_CORNER),$(HANDOFF_DIR),$(HANDOFF_PROBE_DIR)/liberty)

@@ -40,10 +40,11 @@ if {$side eq "view"} {
 }
 
 # CONSTRAINTS
-# The tree is not marked built, so at_mean_arrival gives the plain clock on
-# both sides: the wrapper has no registers to take a mean from, and the port
-# budgets then count from the clock's edge at the port on both.
+# The hand-off SDC less its reference pins, which the wrapper could not
+# resolve: the port budgets count from the clock's edge at the port on both
+# sides. The sign-off's helper must not enter the session.
 read_constraints $::env(SDC)
+if {[info commands at_mean_arrival] ne ""} { error "$::env(SDC) loads the sign-off's helper" }
 set_propagated_clock [all_clocks]
 
 # PARASITICS
