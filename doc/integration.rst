@@ -568,9 +568,9 @@ Hand-off views
 ``make handoff`` writes the block's views into the ``handoff`` folder of the
 build, from the final routed database of the flow (after the ECO and fill),
 and ``make handoff REVISION=narrow`` writes those of the narrow revision.
-The layout steps are ``flow/handoff.tcl`` and ``flow/handoff_timing.tcl``. A
-view is written again when the database, the constraints or the scripts
-change.
+The layout steps are ``flow/handoff.tcl``, ``flow/handoff_timing.tcl`` and
+``flow/handoff_sdc.tcl``. A view is written again when the database, the
+constraints or the scripts change.
 
 ========================== ===================================================
 File                       Contents and origin
@@ -604,11 +604,41 @@ File                       Contents and origin
                            coupling.
 ``keflavik_txd_tt.spef``   The same, from the TT view's session.
 ``keflavik_txd_ff.spef``   The same, from the FF view's session.
-``keflavik_txd_func.sdc``  The block's own functional constraints, unchanged.
-``keflavik_txd_shift.sdc`` The block's own scan shift constraints, unchanged.
+``keflavik_txd_func.sdc``  The block's functional constraints, written from
+                           the sign-off's functional SDC with the reference
+                           of every port budget given (section Constraints).
+``keflavik_txd_shift.sdc`` The same for the scan shift constraints.
 ========================== ===================================================
 
 The scan chain order is not among the views (section Scan).
+
+Constraints
+~~~~~~~~~~~
+
+The sign-off's SDCs under ``constraints/`` count every port budget from the
+mean clock arrival at the block's registers. A helper of the sign-off, which
+they source, picks a register clock pin near that mean in the database in
+hand and gives it to each ``set_input_delay`` and ``set_output_delay`` as
+its ``-reference_pin``. A parent's timer has no such helper, so those files
+cannot be handed off as they are.
+
+The hand-off SDCs are written from them in one session on the final
+database, with the SPEF of SS, TT and FF loaded and the clock tree marked
+built. Each clock takes one reference pin for all three corners, the
+register clock pin whose largest distance from the mean arrival over the
+three corners is the least. Every port budget then names its clock and
+that pin in full, and the ``source`` line is left out. Budgets, clocks, case
+analysis, drivers, loads, derates and exceptions are those of the sign-off's
+SDC, line for line. A header gives, for each clock, the reference pin and
+its clock arrival against the mean register arrival at each corner, in ps,
+both taken midway between the early and late arrival on the hand-off SPEF.
+
+The reference pins are register clock pins of the routed netlist, so they
+resolve where the block is timed flat with ``keflavik_txd.v``. A parent
+that times the block by its Liberty view has no inner pins to name: it
+drops each ``-reference_pin``, counts the budgets from the clock pin, as the
+read-back does (section Checks of the views), and balances its own tree to
+the block's insertion (section Clocks).
 
 Timing views
 ~~~~~~~~~~~~
@@ -696,10 +726,16 @@ the revision in hand back and fails on any fault:
   whose pins the parent's floorplan holds: the tables under
   ``views/released`` list release 1.1's, written from that release's LEFs
   by ``scripts/check_handoff.py pin-table``.
+* Each hand-off SDC is loaded on its own onto the routed netlist, in a
+  session that refuses Tcl's ``source``. The check fails on a ``source``
+  line or a path under ``/opt`` in the file, on any message of the load,
+  and on a port delay that the timer holds without the reference pin that
+  the header names for its clock.
 * Each corner's Liberty view is instantiated in a wrapper that brings out
-  every port, with the functional SDC less its driving cells, and compared
-  with the routed netlist timed flat on that corner's SPEF with the same
-  SDC. Setup is compared at SS, hold at FF, and both at TT, per port and per
+  every port, with the hand-off functional SDC less its driving cells and
+  reference pins, and compared with the routed netlist timed flat on that
+  corner's SPEF with the same SDC. Neither session loads the sign-off's
+  helper. Setup is compared at SS, hold at FF, and both at TT, per port and per
   port group. Every port must have its arcs or a stated reason.
 * Each corner's SPEF is read onto the routed netlist, and every driver whose
   net has a load must be annotated. Since run 26, each driver without an
@@ -710,8 +746,8 @@ the revision in hand back and fails on any fault:
 
 The figures below come from run 22, on the final databases of runs 19 and
 20. Both sides of the timing comparison count the port budgets from the
-clock edge at the port, because the wrapper has no registers from which to
-take a mean arrival, so the absolute slacks are not the sign-off's. The
+clock edge at the port, because the wrapper has no inner pins for a
+reference pin to name, so the absolute slacks are not the sign-off's. The
 check allows 1.0 ps between view and flat on each port. That covers the
 interpolation of the views' tables at the 5 fF load, while a view of the
 wrong corner parts from flat timing by tens of picoseconds.
@@ -758,7 +794,10 @@ handoff-probe``): a GDS with one byte inverted, a LEF pin moved or removed
 (the moved pin fails ``handoff-released`` too, run 29),
 a Liberty view without the timing groups of one input, a SPEF without one
 loaded net, a layout DEF in which one of the 28 unloaded nets has a wire
-(from run 26), and a netlist with an output buffer turned into an inverter.
+(from run 26), a netlist with an output buffer turned into an inverter,
+and a hand-off SDC with the helper's ``source`` line put back, with one
+budget that calls the helper again, or with one budget whose reference pin
+is not in the netlist.
 
 The abstract and the three timing views of each revision are committed under
 ``views/``, and the sign-off's ``rebuilt`` check holds them to the views that
