@@ -135,8 +135,6 @@ HANDOFF_PROBES = gds lef-move lef-remove released sdc-source sdc-helper sdc-pin 
 HANDOFF_PROBE_CORNER = tt
 HANDOFF_PROBE_PIN = req_valid
 HANDOFF_PROBE_NET = _000100_
-# A net with no load, which the SPEF leaves out: the probe gives it a wire.
-HANDOFF_PROBE_UNLOADED_NET = _013008_
 HANDOFF_PROBE_OUTPUT = tex_valid
 
 define probe_views
@@ -198,14 +196,21 @@ handoff-probe-spef:
 	    $(LAYOUT_DIR)/final.def,net=$(HANDOFF_PROBE_NET) )
 
 # The SPEF check's report of the good views, against a copy of the layout's
-# DEF in which an unloaded net carries a wire.
+# DEF in which the first net with no load, which the SPEF leaves out, carries
+# a wire. The net is taken from the read-back's own list of such nets.
+SPEF_WIRE_DIR = $(HANDOFF_PROBE_DIR)/spef-wire
 handoff-probe-spef-wire:
-	rm -rf $(HANDOFF_PROBE_DIR)/spef-wire && mkdir -p $(HANDOFF_PROBE_DIR)/spef-wire
-	$(call readback,flat,$(HANDOFF_PROBE_CORNER),$(HANDOFF_DIR),$(HANDOFF_PROBE_DIR)/spef-wire)
-	$(HANDOFF_CHECK) damage def-wire $(LAYOUT_DIR)/final.def $(HANDOFF_PROBE_DIR)/spef-wire/final.def \
-	    --name $(HANDOFF_PROBE_UNLOADED_NET)
-	$(call expect_fail,spef-wire,$(HANDOFF_CHECK) spef $(HANDOFF_PROBE_CORNER) $(HANDOFF_PROBE_DIR)/spef-wire/annotation_flat.txt \
-	    $(HANDOFF_PROBE_DIR)/spef-wire/final.def,net $(HANDOFF_PROBE_UNLOADED_NET) )
+	rm -rf $(SPEF_WIRE_DIR) && mkdir -p $(SPEF_WIRE_DIR)
+	$(call readback,flat,$(HANDOFF_PROBE_CORNER),$(HANDOFF_DIR),$(SPEF_WIRE_DIR))
+	@net=$$(sed -n 's/^driver .* net=\([^ ]*\) loads=0$$/\1/p' $(SPEF_WIRE_DIR)/annotation_flat.txt | head -n 1); \
+	test -n "$$net" || { echo "probe spef-wire: the read-back lists no net without a load"; exit 1; }; \
+	$(HANDOFF_CHECK) damage def-wire $(LAYOUT_DIR)/final.def $(SPEF_WIRE_DIR)/final.def --name $$net || exit 1; \
+	if $(HANDOFF_CHECK) spef $(HANDOFF_PROBE_CORNER) $(SPEF_WIRE_DIR)/annotation_flat.txt $(SPEF_WIRE_DIR)/final.def \
+	    > $(SPEF_WIRE_DIR)/check.txt 2>&1; then cat $(SPEF_WIRE_DIR)/check.txt; \
+	    echo "probe spef-wire: the check passed a damaged view"; exit 1; fi; \
+	cat $(SPEF_WIRE_DIR)/check.txt; \
+	grep -qF -e "net $$net" $(SPEF_WIRE_DIR)/check.txt || { echo "probe spef-wire: the check failed without naming net $$net"; exit 1; }; \
+	echo "probe spef-wire: the check failed on net $$net, as it must"
 
 # The parent trial on a copy of the abstract with one pin moved 5 um inside
 # the block, under its obstruction.
