@@ -691,8 +691,6 @@ def parse_block(block, footprint, profile_hdr):
             break
     if colour_quant is None or colour_quant < 4:
         return {'kind': 'error', 'why': 'too few colour bits'}
-    if not profile_hdr and any(m in HDR_MODES for m in modes):
-        return {'kind': 'error', 'why': 'HDR endpoint mode under LDR'}
 
     colour_raw = ise_decode(block >> colour_start, colour_count, colour_quant)
     weight_raw = ise_decode(_reverse128(block), weight_count, weight_quant)
@@ -706,10 +704,10 @@ def parse_block(block, footprint, profile_hdr):
 
 # DECODED BLOCK RECORD
 def _record_config(rnum=0, seed_low=0, partitions=1, width=0, height=0, dual=0, ccs=0,
-                   hdr_colour=0, hdr_alpha=0, void=0, error=0):
+                   hdr_colour=0, hdr_alpha=0, void=0, error=0, profile=0):
     return (rnum | (seed_low << 32) | ((partitions - 1) << 34) | (width << 36) | (height << 40)
             | (dual << 44) | (ccs << 45) | (hdr_colour << 47) | (hdr_alpha << 51)
-            | (void << 55) | (error << 56))
+            | (void << 55) | (error << 56) | (profile << 57))
 
 
 def _endpoint_bits(partition, endpoint, channel):
@@ -718,15 +716,17 @@ def _endpoint_bits(partition, endpoint, channel):
 
 def decode_record(block, footprint, profile_hdr):
     fields = parse_block(block, footprint, profile_hdr)
+    profile = int(bool(profile_hdr))
     if fields['kind'] == 'error':
-        return _record_config(error=1) << 960
+        return _record_config(error=1, profile=profile) << 960
     if fields['kind'] == 'void':
         endpoints = 0
         for endpoint in range(2):
             for channel in range(4):
                 endpoints |= fields['colour'][channel] << _endpoint_bits(0, endpoint, channel)
         hdr = fields['hdr']
-        return endpoints | (_record_config(hdr_colour=hdr, hdr_alpha=hdr, void=1) << 960)
+        return endpoints | (_record_config(hdr_colour=hdr, hdr_alpha=hdr, void=1,
+                                           profile=profile) << 960)
 
     endpoints = 0
     hdr_colour = 0
@@ -758,7 +758,7 @@ def decode_record(block, footprint, profile_hdr):
     config = _record_config(rnum=rnum, seed_low=fields['seed'] & 3, partitions=partitions,
                             width=fields['width'], height=fields['height'],
                             dual=fields['dual'], ccs=fields['ccs'],
-                            hdr_colour=hdr_colour, hdr_alpha=hdr_alpha)
+                            hdr_colour=hdr_colour, hdr_alpha=hdr_alpha, profile=profile)
     return endpoints | (weights << 512) | (config << 960)
 
 
@@ -769,7 +769,8 @@ def record_fields(record):
         'partitions': ((config >> 34) & 3) + 1, 'width': (config >> 36) & 0xF,
         'height': (config >> 40) & 0xF, 'dual': (config >> 44) & 1, 'ccs': (config >> 45) & 3,
         'hdr_colour': (config >> 47) & 0xF, 'hdr_alpha': (config >> 51) & 0xF,
-        'void': (config >> 55) & 1, 'error': (config >> 56) & 1, 'zero': config >> 57,
+        'void': (config >> 55) & 1, 'error': (config >> 56) & 1, 'profile': (config >> 57) & 1,
+        'zero': config >> 58,
     }
 
 
@@ -857,7 +858,7 @@ def texel(record, x, y, footprint, fmt):
                                       fields['partitions'], block_width * block_height < 31)
     hdr_colour = (fields['hdr_colour'] >> partition) & 1
     hdr_alpha = (fields['hdr_alpha'] >> partition) & 1
-    if not fmt and (hdr_colour or hdr_alpha):
+    if (hdr_colour or hdr_alpha) and not (fmt and fields['profile']):
         return error
     weights = infill_weights(record, x, y, footprint, fields)
     channels = []
@@ -867,9 +868,6 @@ def texel(record, x, y, footprint, fmt):
         e0 = (record >> _endpoint_bits(partition, 0, channel)) & 0xFFFF
         e1 = (record >> _endpoint_bits(partition, 1, channel)) & 0xFFFF
         is_hdr = hdr_alpha if channel == 3 else hdr_colour
-        if not is_hdr and not fmt:
-            e0 = (e0 & 0xFF00) | 0x80
-            e1 = (e1 & 0xFF00) | 0x80
         value = (e0 * (64 - weight) + e1 * weight + 32) >> 6
         if is_hdr:
             channels.append(lns_to_fp16(value))
@@ -953,18 +951,19 @@ def selftest():
     _expect('lum config', record >> 960, (4 << 36) | (4 << 40))
     _expect('lum (0,0) unorm8', decode_texel(block, 0, False, 0, 0, 0), 0xFFF0F0F0)
     _expect('lum (0,0) fp16', decode_texel(block, 0, False, 0, 0, 1), 0x3C003B873B873B87)
-    _expect('lum (1,1) unorm8', decode_texel(block, 0, False, 1, 1, 0), 0xFF5A5A5A)
+    _expect('lum (1,1) unorm8', decode_texel(block, 0, False, 1, 1, 0), 0xFF595959)
     _expect('lum (1,1) fp16', decode_texel(block, 0, True, 1, 1, 1), 0x3C00359D359D359D)
     _expect('lum (2,0) fp16', decode_texel(block, 0, False, 2, 0, 1), 0x3C002C042C042C04)
     checks += 11
 
     # error blocks
     error_record = 1 << (960 + 56)
+    hdr_profile = 1 << (960 + 57)
     _expect('16 weight bits', decode_record(0x41 | (0x10 << 17), 0, False), error_record)
     _expect('grid wider than 4x4', decode_record(block | 0x80, 0, False), error_record)
     _expect('grid 5x4 fits 5x4', decode_record(block | 0x80, 1, False) >> 960,
             (5 << 36) | (4 << 40))
-    _expect('reserved mode', decode_record(block & ~0x7FF, 0, True), error_record)
+    _expect('reserved mode', decode_record(block & ~0x7FF, 0, True), error_record | hdr_profile)
     _expect('error unorm8', decode_texel(0, 0, False, 0, 0, 0), 0xFFFF00FF)
     _expect('error fp16', decode_texel(0, 0, True, 3, 3, 1), 0x3C003C0000003C00)
     checks += 6
@@ -979,8 +978,29 @@ def selftest():
     _expect('hdr (0,0) fp16', decode_texel(hdr_block, 0, True, 0, 0, 1), 0x3C00400040004000)
     _expect('hdr (2,0) fp16', decode_texel(hdr_block, 0, True, 2, 0, 1), 0x3C00200020002000)
     _expect('hdr (0,0) unorm8', decode_texel(hdr_block, 0, True, 0, 0, 0), ERROR_UNORM8)
-    _expect('hdr under LDR', decode_record(hdr_block, 0, False), error_record)
-    checks += 7
+    _expect('hdr under LDR', decode_record(hdr_block, 0, False), record & ~hdr_profile)
+    _expect('hdr under LDR fp16', decode_texel(hdr_block, 0, False, 2, 0, 1), ERROR_FP16)
+    checks += 8
+
+    # endpoints of two partitions in mode 9, as UNORM8 and FP16
+    mode9_block = 0x171092a80a8762982025cddab26b2843
+    _expect('mode 9 (1,0) unorm8', decode_texel(mode9_block, 0, False, 1, 0, 0), 0xFF5DE950)
+    _expect('mode 9 (1,0) fp16', decode_texel(mode9_block, 0, False, 1, 0, 1),
+            0x3C0035D13B4A350E)
+    checks += 2
+
+    # HDR and LDR partitions under LDR (modes 7, 7 and 0)
+    mixed_block = 0x16c642d99e07bcee921a16aa9693b74d
+    _expect('mixed config under LDR', decode_record(mixed_block, 0, False) >> (960 + 47),
+            decode_record(mixed_block, 0, True) >> (960 + 47) & 0x3FF)
+    _expect('mixed LDR partition fp16', decode_texel(mixed_block, 0, False, 0, 0, 1),
+            0x3C00316930C73169)
+    _expect('mixed LDR partition unorm8', decode_texel(mixed_block, 0, False, 0, 0, 0),
+            decode_texel(mixed_block, 0, True, 0, 0, 0))
+    _expect('mixed HDR partition fp16', decode_texel(mixed_block, 0, False, 3, 0, 1), ERROR_FP16)
+    _expect('mixed HDR partition under HDR', decode_texel(mixed_block, 0, True, 3, 0, 1) !=
+            ERROR_FP16, True)
+    checks += 5
 
     # dual plane 2x2 grid, alpha on plane 1, RGBA direct
     dual_block = 0x51F | (12 << 13)
@@ -1022,7 +1042,8 @@ def selftest():
     _expect('hdr void under LDR', decode_record(void | 0x200, 4, False), error_record)
     _expect('hdr void fp16', decode_texel(void | 0x200, 4, True, 0, 0, 1), 0x123400008000FFFF)
     _expect('hdr void unorm8', decode_texel(void | 0x200, 4, True, 0, 0, 0), ERROR_UNORM8)
-    _expect('void bad extent', decode_record(void & ~(1 << 12 + 13), 4, True), error_record)
+    _expect('void bad extent', decode_record(void & ~(1 << 12 + 13), 4, True),
+            error_record | hdr_profile)
     checks += 7
 
     print('astc self test passed, {} checks'.format(checks))

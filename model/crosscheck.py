@@ -15,25 +15,29 @@ except ImportError:
 def _context(footprint, hdr):
     block_width, block_height = astc.footprint_size(footprint)
     profile = astc_encoder.ASTCProfile.HDR if hdr else astc_encoder.ASTCProfile.LDR
+    flags = astc_encoder.ASTCConfigFlags.DECOMPRESS_ONLY
+    if not hdr:
+        flags |= astc_encoder.ASTCConfigFlags.USE_DECODE_UNORM8
     config = astc_encoder.ASTCConfig(profile, block_width, block_height, 1,
-                                     astc_encoder.ASTCQualityPreset.FASTEST,
-                                     astc_encoder.ASTCConfigFlags.DECOMPRESS_ONLY)
+                                     astc_encoder.ASTCQualityPreset.FASTEST, flags)
     return astc_encoder.ASTCContext(config, 1)
 
 
-def _package_texels(context, block, footprint):
+def _package_texels(context, block, footprint, fmt=1):
     block_width, block_height = astc.footprint_size(footprint)
-    image = astc_encoder.ASTCImage(astc_encoder.ASTCType.F16, block_width, block_height, 1)
+    kind = astc_encoder.ASTCType.F16 if fmt else astc_encoder.ASTCType.U8
+    size = 8 if fmt else 4
+    image = astc_encoder.ASTCImage(kind, block_width, block_height, 1)
     data = context.decompress(block.to_bytes(16, 'little'), image,
                               astc_encoder.ASTCSwizzle()).data
-    return [int.from_bytes(data[8 * i:8 * i + 8], 'little')
+    return [int.from_bytes(data[size * i:size * i + size], 'little')
             for i in range(block_width * block_height)]
 
 
-def _model_texels(block, footprint, hdr):
+def _model_texels(block, footprint, hdr, fmt=1):
     block_width, block_height = astc.footprint_size(footprint)
     record = astc.decode_record(block, footprint, hdr)
-    return [astc.texel(record, i % block_width, i // block_width, footprint, 1)
+    return [astc.texel(record, i % block_width, i // block_width, footprint, fmt)
             for i in range(block_width * block_height)]
 
 
@@ -58,8 +62,13 @@ class Tally:
             self.partitions[fields['partitions']] = self.partitions.get(fields['partitions'],
                                                                         0) + 1
             self.dual += fields['dual']
-        ours = _model_texels(block, footprint, hdr)
-        theirs = _package_texels(context, block, footprint)
+        self.compare(name, block, footprint, hdr, context, 1)
+        if not hdr:
+            self.compare(name + ', UNORM8', block, footprint, hdr, context, 0)
+
+    def compare(self, name, block, footprint, hdr, context, fmt):
+        ours = _model_texels(block, footprint, hdr, fmt)
+        theirs = _package_texels(context, block, footprint, fmt)
         row = self.rows.setdefault(name, [0, 0])
         row[0] += 1
         if ours != theirs:
@@ -102,9 +111,10 @@ def raw_blocks(tally, rng, count):
                     block = (block & ~0xFFF) | 0xDFC | (int(hdr) << 9)
                 fields = astc.parse_block(block, footprint, hdr)
                 theirs = _package_texels(context, block, footprint)
-                if fields['kind'] == 'error' and fields['why'] == 'HDR endpoint mode under LDR':
+                if fields['kind'] == 'normal' and not hdr and any(
+                        mode in astc.HDR_MODES for mode in fields['modes']):
                     name = 'raw blocks, HDR modes under LDR'
-                    agree = _per_texel_error(block, footprint) == theirs
+                    agree = _model_texels(block, footprint, hdr) == theirs
                 elif fields['kind'] == 'error':
                     name = 'raw blocks, error classification'
                     agree = all(value == all_ones for value in theirs)
@@ -123,19 +133,6 @@ def raw_blocks(tally, rng, count):
                     row[1] += 1
                     if len(tally.failures) < 10 and not name.startswith('raw HDR void'):
                         tally.failures.append((name, footprint, hdr, block))
-
-
-def _per_texel_error(block, footprint):
-    """The package's rule for HDR modes under LDR: only HDR partitions are magenta."""
-    block_width, block_height = astc.footprint_size(footprint)
-    fields = astc.parse_block(block, footprint, True)
-    texels = _model_texels(block, footprint, True)
-    for i in range(block_width * block_height):
-        partition = astc.select_partition(fields['seed'], i % block_width, i // block_width,
-                                          fields['partitions'], block_width * block_height)
-        if fields['modes'][partition] in astc.HDR_MODES:
-            texels[i] = astc.ERROR_FP16
-    return texels
 
 
 def encoded_images(tally, rng, images):

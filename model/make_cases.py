@@ -514,7 +514,12 @@ are requested under the LDR profile, then again after a change to HDR. Last,
 under the HDR profile, one block in HDR endpoint mode 7 (base and scale) for
 each of the 16 mode values that select its major component and bit layout,
 with distinct red, green and blue endpoints, each requested at two FP16 quads
-and one UNORM8 quad.
+and one UNORM8 quad. Then, back under the LDR profile, blocks whose partitions
+mix HDR and LDR endpoint modes: the three-partition block of modes 7, 7 and 0
+whose texel (0, 0) lies in its LDR partition, and 12 random blocks of two to
+four partitions. Each is read in both formats at a quad that lies in LDR
+partitions only, which decodes as normal, and at a quad that touches an HDR
+partition, whose texels there give the error colour.
 """)
     rng = case.rng
     entries = []
@@ -564,7 +569,50 @@ and one UNORM8 quad.
             texture.quad(rng.randrange(texture.block_width - 1),
                          rng.randrange(texture.block_height - 1), fmt)
     case.drain()
+
+    # HDR and LDR partitions in one block under LDR
+    case.profile(False)
+    blocks = [(0, MIXED_PARTITIONS_BLOCK)]
+    while len(blocks) < 13:
+        footprint = rng.randrange(14)
+        count = rng.randint(2, 4)
+        modes = [rng.randrange(16) for _ in range(count)]
+        if len({mode in astc.HDR_MODES for mode in modes}) < 2:
+            continue
+        try:
+            block = blockgen.random_block(rng, footprint, True, partitions=count, modes=modes)
+        except ValueError:
+            continue
+        if len(set(partition_kinds(block, footprint).values())) == 2:
+            blocks.append((footprint, block))
+    for number, (footprint, block) in enumerate(blocks):
+        texture = Texture(case, 176 + number, footprint, 1, 1, origin=(number, 5))
+        texture.fixed[(0, 0)] = (block, 'mixed partitions')
+        kinds = partition_kinds(block, footprint)
+        for hdr in (False, True):
+            u, v = rng.choice([position for position, kind in kinds.items() if kind == hdr])
+            for fmt in (1, 0):
+                texture.quad(u, v, fmt)
+    case.drain()
     return case
+
+
+# The mixed-partition case of the ASTC specification, section Illegal Encodings:
+# endpoint modes 7, 7 and 0 in a 4x4 block, whose texel (0, 0) lies in the LDR
+# partition 2 and decodes under LDR to (R, G, B, A) 3169, 30C7, 3169, 3C00.
+MIXED_PARTITIONS_BLOCK = 0x16c642d99e07bcee921a16aa9693b74d
+
+
+def partition_kinds(block, footprint):
+    """For each quad position inside the footprint, whether it touches an HDR
+    partition (True) or only LDR ones (False)."""
+    fields = astc.parse_block(block, footprint, True)
+    width, height = astc.footprint_size(footprint)
+    hdr = [[fields['modes'][astc.select_partition(fields['seed'], x, y, fields['partitions'],
+                                                  width * height)] in astc.HDR_MODES
+            for x in range(width)] for y in range(height)]
+    return {(u, v): any(hdr[y][x] for x in (u, u + 1) for y in (v, v + 1))
+            for u in range(width - 1) for v in range(height - 1)}
 
 
 def case_dr7():
@@ -798,13 +846,15 @@ def case_formats():
     case = Case('formats', 909, """
 Blocks read in both output formats, with the first read of each block, which
 fills the cache, in one format and later hits in the other. The first block is
-an LDR luminance block with endpoints 0 and 1 and every weight 32. Its red
-channel reads 1 as UNORM8 (endpoints expanded to 0x0080 and 0x0180) and
-129/65536 as FP16 (0x0000 and 0x0101), so a cache that kept endpoints expanded
-for the format of the fill would return 0 for the UNORM8 hit. It is read as
-FP16 first, then as UNORM8 after an invalidate. Random LDR and void-extent
-blocks follow under LDR, and HDR, mixed and void-extent blocks under HDR, each
-quad read in one format and then again in the other.
+an LDR luminance block with endpoints 0 and 1 and every weight 32. Both formats
+expand its endpoints to 0x0000 and 0x0101, so its red channel reads 0 as UNORM8
+and 129/65536 as FP16, where endpoints expanded as {e, 0x80} would give 1 as
+UNORM8. It is read as FP16 first, then as UNORM8 after an invalidate. Random
+LDR and void-extent blocks follow under LDR, and HDR, mixed and void-extent
+blocks under HDR, each quad read in one format and then again in the other.
+Last, a block of two partitions in endpoint mode 9 is read at column 1, row 0
+as UNORM8, FP16 and UNORM8 again. There the {e, 0x80} expansion puts red and
+green one code off.
 """)
     rng = case.rng
 
@@ -815,9 +865,10 @@ quad read in one format and then again in the other.
     block = blockgen.encode_fields(fields)
     unorm8 = astc.decode_texel(block, 0, False, 1, 1, 0)
     fp16 = astc.decode_texel(block, 0, False, 1, 1, 1)
-    expect(unorm8 & 0xFF == 1, 'UNORM8 red of endpoints 0 and 1 at weight 32')
+    expect(unorm8 & 0xFF == 0, 'UNORM8 red of endpoints 0 and 1 at weight 32')
     expect(fp16 & 0xFFFF == astc.unorm16_to_fp16(129), 'FP16 red of endpoints 0 and 1 at weight 32')
-    expect(((0x0101 * 32 + 32) >> 6) >> 8 == 0, 'the FP16-expanded endpoints would give 0 as UNORM8')
+    expect(((0x0180 * 32 + 0x0080 * 32 + 32) >> 6) >> 8 == 1,
+           'endpoints expanded as {e, 0x80} would give 1 as UNORM8')
     rounding = Texture(case, 150, 0, 2, 1)
     rounding.fixed[(0, 0)] = (block, 'endpoints 0 and 1')
     rounding.fixed[(1, 0)] = (blockgen.encode_void([0x1280, 0x34FF, 0x0080, 0xFFFF], False),
@@ -854,6 +905,17 @@ quad read in one format and then again in the other.
             texture.quad(u, v, fmt)
         case.drain()
     case.profile(False)
+    case.drain()
+
+    # two partitions in endpoint mode 9, all four texels at column 1, row 0
+    block = 0x171092a80a8762982025cddab26b2843
+    expect(astc.decode_texel(block, 0, False, 1, 0, 0) == 0xFF5DE950,
+           'UNORM8 texel (1, 0) of the mode 9 block')
+    texture = Texture(case, 156, 0, 1, 1, origin=(0, 12))
+    texture.fixed[(0, 0)] = (block, 'two partitions in mode 9')
+    tags = [texture.block(0, 0)] + [case.junk_tag() for _ in range(3)]
+    for fmt in (0, 1, 0):
+        case.request(fmt, 0, 1, 1, 0, 0, 0, 0, tags)
     case.drain()
     return case
 
