@@ -163,12 +163,13 @@ choices:
   ``{3C00, 0000, 3C00, 3C00}`` for (R, G, B, A), under both profiles.
 * A texel with an HDR channel (an HDR endpoint or an HDR void-extent block)
   requested as UNORM8 is returned as the error colour.
-* UNORM8 output of an LDR channel follows the decode_unorm8 rule: endpoints
-  expand as ``{e, 8'h80}``, the interpolated value's top 8 bits are returned,
-  and a void-extent colour returns its top 8 bits.
-* FP16 output of an LDR channel expands endpoints as ``{e, e}``; the
-  interpolated value C gives 1.0 when C is 65535 and otherwise C/65536
-  rounded towards zero to FP16.
+* LDR endpoints expand to 16 bits as ``{e, e}`` for both output formats,
+  which is the ASTC specification's expansion without sRGB conversion.
+* UNORM8 output of an LDR channel follows the decode_unorm8 rule: the
+  interpolated value's top 8 bits are returned, and a void-extent colour
+  returns its top 8 bits.
+* FP16 output of an LDR channel gives 1.0 when the interpolated value C is
+  65535 and otherwise C/65536 rounded towards zero to FP16.
 * HDR channels interpolate the 12-bit endpoint values shifted left by 4 and
   convert from the logarithmic form to FP16 as the ASTC specification says.
   An HDR void-extent colour is returned as stored.
@@ -195,10 +196,9 @@ Endpoint channel c (R, G, B, A) of endpoint e of partition p lies at bit
 void-extent block holds its colour in both endpoints of partition 0, as
 UNORM16 (LDR) or FP16 (HDR). Unused endpoints are zero.
 
-The record does not depend on the output format. LDR endpoints are kept as
-``{e, e}`` whichever request filled the block, and the lanes expand each one
-for the format of the request being served (section Texel values), so a
-block filled by an FP16 request and hit by a UNORM8 one gives the same
+The record does not depend on the output format. An LDR endpoint is stored
+as ``{e, e}``, the expansion that both formats use (section Texel values), so
+a block filled by an FP16 request and hit by a UNORM8 one gives the same
 texels as the other way round.
 
 Weight i, in the ASTC weight order (plane index fastest), holds the

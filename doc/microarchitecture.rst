@@ -164,9 +164,9 @@ E8     format conversion into the output buffer; first group out
 E9     second group out
 ====== ===========================================================
 
-The lanes expand each LDR endpoint for the request's output format after
-they select it, at the E6 register, so one cached record serves both formats
-(DR-20).
+The record holds each LDR endpoint as ``{e, e}``, the expansion that both
+output formats use, so the lanes take the selected endpoints as stored and
+one cached record serves both formats (DR-20).
 
 A quad's macro outputs are held for its second group, so the next quad's
 address registers load at E3 of the previous one and its macros are read at
