@@ -18,6 +18,8 @@ run records, looking for faults against the budgets and at mode changes.
 Findings DR-31 to DR-34 came from a reading of the plan for release 2.0
 (section Release 2.0: 1.25 GHz speed grade) against the requirements, the
 release 1.2 layouts timed at 800 ps and the locked limits of that release.
+Finding DR-35 is a decode rule of the ASTC specification that the RTL and the
+reference model did not follow.
 
 Testbench runs are named by their ``+test=`` value. Flow runs and checks are
 named by what they measure. A row is closed only when its covering run has
@@ -293,6 +295,16 @@ DR-34 medium   One netlist serves both revisions, so One allowance of 198 um2: t
                (about 330 um2) fails the narrow      costed against it (run 32).           and 48.3% (narrow), within one
                starting utilization check.                                                 point of 42% and 48%, in the own
                                                                                            checks of runs 33 and 34.
+DR-35 high     Under the LDR profile a block with    Under LDR only an HDR void-extent     ``test=special``: under LDR, that
+               HDR and LDR endpoint modes in         block is an error block, as the ASTC  block and 12 random blocks that
+               different partitions was an error     specification's section Illegal       mix HDR and LDR partitions, each
+               block. The block                      Encodings says. Other blocks are      read in both formats at a quad
+               ``16c642d99e07bcee921a16aa9693b74d``  decoded, the record keeps the profile inside LDR partitions and at one
+               (modes 7, 7 and 0) read as FP16 at    in configuration bit 57, and the      that touches an HDR partition.
+               texel (0, 0), which lies in its LDR   lanes give the error colour to the    ``test=random``,
+               partition, gave the error colour      texels of HDR partitions of a record  ``test=workload`` and
+               instead of 3C00 3169 30C7 3169 (A, B, decoded under LDR. The reference      ``test=unusual`` read such blocks
+               G, R).                                model decodes the same way.           under LDR too.
 ===== ======== ===================================== ===================================== =================================
 
 Results of the model runs are given in Murphi models of the cache rules.

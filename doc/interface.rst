@@ -157,8 +157,10 @@ Decoding follows the ASTC specification (Khronos Data Format Specification,
 ASTC chapter) for 2D blocks with the LDR and HDR profiles, with these
 choices:
 
-* Under the LDR profile, a block that uses an HDR endpoint mode is an error
-  block, and so is an HDR void-extent block.
+* Under the LDR profile an HDR void-extent block is an error block. A block
+  with HDR endpoint modes is not: the texels of its HDR partitions give the
+  error colour and those of its LDR partitions decode as normal, as the ASTC
+  specification requires (section Illegal Encodings).
 * The error colour is opaque magenta: UNORM8 ``{FF, 00, FF, FF}`` and FP16
   ``{3C00, 0000, 3C00, 3C00}`` for (R, G, B, A), under both profiles.
 * A texel with an HDR channel (an HDR endpoint or an HDR void-extent block)
@@ -219,11 +221,14 @@ Configuration bits   Field
 [54:51]              HDR alpha flag of partitions 3 to 0
 [55]                 void extent
 [56]                 error block
-[63:57]              zero
+[57]                 profile of the decode, 1 for HDR
+[63:58]              zero
 ==================== ====================================================
 
-An error block has every other field zero. A void-extent block has a grid of
-zero by zero and no weights.
+An error block has every other field zero but the profile. A void-extent
+block has a grid of zero by zero and no weights. A texel of a partition whose
+HDR colour or alpha flag is set gives the error colour when it is requested
+as UNORM8 or when the record was decoded under the LDR profile.
 
 Cache behaviour
 ---------------

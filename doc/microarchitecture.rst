@@ -166,7 +166,9 @@ E9     second group out
 
 The record holds each LDR endpoint as ``{e, e}``, the expansion that both
 output formats use, so the lanes take the selected endpoints as stored and
-one cached record serves both formats (DR-20).
+one cached record serves both formats (DR-20). The record also keeps the
+profile it was decoded under, and a lane gives the error colour to the texels
+of HDR partitions of a record decoded under LDR (DR-35).
 
 A quad's macro outputs are held for its second group, so the next quad's
 address registers load at E3 of the previous one and its macros are read at
