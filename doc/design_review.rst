@@ -164,15 +164,16 @@ DR-19 high     A core reset shorter than a ``pclk``  The core reports its reset 
                back with its reset profile while     until it arrives (DR-22).             Fault
                CTRL still read HDR.                                                        ``reset_state_not_held.patch``
                                                                                            fails it.
-DR-20 high     LDR endpoints expand differently by   The record holds each LDR endpoint as ``test=unusual``, whose
-               output format (``{e, e}`` for FP16,   ``{e, e}`` whatever the fill's        second case, formats, fills
-               ``{e, 80}`` for UNORM8), but the      format, and the lanes expand it for   that block as FP16 and hits
-               format is a request field outside the the format of the request being       it as UNORM8, then the
-               tag. A cache that kept endpoints      served. The reference model decodes   reverse, and reads random
-               expanded for the filling request's    the same way.                         blocks in both orders under
-               format gave 0 instead of 1 for a                                            both profiles. Fault
-               UNORM8 hit at weight 32 between                                             ``endpoints_expanded_once.patch``
-               endpoints 0 and 1.                                                          fails both cases.
+DR-20 high     The plan expanded LDR endpoints by    Without sRGB conversion the ASTC      ``test=unusual``, whose second
+               output format (``{e, e}`` for FP16,   specification expands LDR endpoints   case, formats, fills that block
+               ``{e, 80}`` for UNORM8), but the      as ``{e, e}`` for both formats        as FP16 and hits it as UNORM8
+               format is a request field outside the (``{e, 80}`` is its sRGB rule), which (00), then the reverse, reads a
+               tag. A cache that kept endpoints      is how the record holds them. The     mode 9 block as UNORM8 and FP16,
+               expanded for the filling request's    lanes take them as stored, so neither and reads random blocks in both
+               format gave 0 instead of 1 for a      the record nor the texels depend on   orders under both profiles. Fault
+               UNORM8 hit at weight 32 between       the format of the fill, and the       ``unorm8_endpoints_80h.patch``
+               endpoints 0 and 1.                    hazard is gone. The reference model   (``{e, 80}`` for UNORM8) fails
+                                                     decodes the same way.                 both cases.
 DR-21 medium   A marked request carried only the     Each queue entry carries the profile  ``test=reset_profile``: two
                mark. With a request waiting at       value of its mark, and lookup applies changes taken while a miss
                lookup for a slow miss, a change to   that value. A later change marks only is held back, in both

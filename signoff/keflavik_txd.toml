@@ -148,7 +148,7 @@ patch = "tests/faults/reset_state_not_held.patch"
 fails = "bench:run/test=reset_profile"
 
 [[fault]]
-patch = "tests/faults/endpoints_expanded_once.patch"
+patch = "tests/faults/unorm8_endpoints_80h.patch"
 fails = "bench:run/test=unusual"
 
 [[fault]]
