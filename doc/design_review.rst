@@ -18,6 +18,8 @@ run records, looking for faults against the budgets and at mode changes.
 Findings DR-31 to DR-34 came from a reading of the plan for release 2.0
 (section Release 2.0: 1.25 GHz speed grade) against the requirements, the
 release 1.2 layouts timed at 800 ps and the locked limits of that release.
+Finding DR-35 is a decode rule of the ASTC specification that the RTL and the
+reference model did not follow.
 
 Testbench runs are named by their ``+test=`` value. Flow runs and checks are
 named by what they measure. A row is closed only when its covering run has
@@ -162,15 +164,16 @@ DR-19 high     A core reset shorter than a ``pclk``  The core reports its reset 
                back with its reset profile while     until it arrives (DR-22).             Fault
                CTRL still read HDR.                                                        ``reset_state_not_held.patch``
                                                                                            fails it.
-DR-20 high     LDR endpoints expand differently by   The record holds each LDR endpoint as ``test=unusual``, whose
-               output format (``{e, e}`` for FP16,   ``{e, e}`` whatever the fill's        second case, formats, fills
-               ``{e, 80}`` for UNORM8), but the      format, and the lanes expand it for   that block as FP16 and hits
-               format is a request field outside the the format of the request being       it as UNORM8, then the
-               tag. A cache that kept endpoints      served. The reference model decodes   reverse, and reads random
-               expanded for the filling request's    the same way.                         blocks in both orders under
-               format gave 0 instead of 1 for a                                            both profiles. Fault
-               UNORM8 hit at weight 32 between                                             ``endpoints_expanded_once.patch``
-               endpoints 0 and 1.                                                          fails both cases.
+DR-20 high     The plan expanded LDR endpoints by    Without sRGB conversion the ASTC      ``test=unusual``, whose second
+               output format (``{e, e}`` for FP16,   specification expands LDR endpoints   case, formats, fills that block
+               ``{e, 80}`` for UNORM8), but the      as ``{e, e}`` for both formats        as FP16 and hits it as UNORM8
+               format is a request field outside the (``{e, 80}`` is its sRGB rule), which (00), then the reverse, reads a
+               tag. A cache that kept endpoints      is how the record holds them. The     mode 9 block as UNORM8 and FP16,
+               expanded for the filling request's    lanes take them as stored, so neither and reads random blocks in both
+               format gave 0 instead of 1 for a      the record nor the texels depend on   orders under both profiles. Fault
+               UNORM8 hit at weight 32 between       the format of the fill, and the       ``unorm8_endpoints_80h.patch``
+               endpoints 0 and 1.                    hazard is gone. The reference model   (``{e, 80}`` for UNORM8) fails
+                                                     decodes the same way.                 both cases.
 DR-21 medium   A marked request carried only the     Each queue entry carries the profile  ``test=reset_profile``: two
                mark. With a request waiting at       value of its mark, and lookup applies changes taken while a miss
                lookup for a slow miss, a change to   that value. A later change marks only is held back, in both
@@ -293,6 +296,16 @@ DR-34 medium   One netlist serves both revisions, so One allowance of 198 um2: t
                (about 330 um2) fails the narrow      costed against it (run 32).           and 48.3% (narrow), within one
                starting utilization check.                                                 point of 42% and 48%, in the own
                                                                                            checks of runs 33 and 34.
+DR-35 high     Under the LDR profile a block with    Under LDR only an HDR void-extent     ``test=special``: under LDR, that
+               HDR and LDR endpoint modes in         block is an error block, as the ASTC  block and 12 random blocks that
+               different partitions was an error     specification's section Illegal       mix HDR and LDR partitions, each
+               block. The block                      Encodings says. Other blocks are      read in both formats at a quad
+               ``16c642d99e07bcee921a16aa9693b74d``  decoded, the record keeps the profile inside LDR partitions and at one
+               (modes 7, 7 and 0) read as FP16 at    in configuration bit 57, and the      that touches an HDR partition.
+               texel (0, 0), which lies in its LDR   lanes give the error colour to the    ``test=random``,
+               partition, gave the error colour      texels of HDR partitions of a record  ``test=workload`` and
+               instead of 3C00 3169 30C7 3169 (A, B, decoded under LDR. The reference      ``test=unusual`` read such blocks
+               G, R).                                model decodes the same way.           under LDR too.
 ===== ======== ===================================== ===================================== =================================
 
 Results of the model runs are given in Murphi models of the cache rules.
