@@ -19,7 +19,8 @@ Findings DR-31 to DR-34 came from a reading of the plan for release 2.0
 (section Release 2.0: 1.25 GHz speed grade) against the requirements, the
 release 1.2 layouts timed at 800 ps and the locked limits of that release.
 Finding DR-35 is a decode rule of the ASTC specification that the RTL and the
-reference model did not follow.
+reference model did not follow. Findings DR-36 and DR-37 are failing cases at
+the ports of release 2.0's RTL around a core reset.
 
 Testbench runs are named by their ``+test=`` value. Flow runs and checks are
 named by what they measure. A row is closed only when its covering run has
@@ -85,9 +86,10 @@ DR-8  medium   ``LANES`` = 1 puts the last texel at  The plan states that 1 miss
 DR-9  medium   The 64-bit configuration word was to  The word holds rnum, two seed bits,   ``test=special``: a
                hold derived hash seeds (56 bits)     the partition count, grid width and   four-partition dual-plane
                and scale factors (22 bits) besides   height, dual plane and CCS, HDR,      block with every flag set,
-               the flags, 72 to 86 bits.             void-extent and error flags (57       against the model.
-                                                     bits). Lanes square the seeds and
-                                                     look up scale factors by footprint.
+               the flags, 72 to 86 bits.             void-extent, error and profile flags  against the model.
+                                                     (58 bits). Lanes square the seeds
+                                                     and look up scale factors by
+                                                     footprint.
 DR-10 medium   The 4,368 macro inputs each need      The estimate carries a hold line.     Hold at FF after the clock
                58 ps of hold at FF against 32 ps of  Hold is taken from clock skew first   tree, with the delay-cell
                flop clock-to-output, two to five     (macro clocks early), then from       count.
@@ -306,6 +308,23 @@ DR-35 high     Under the LDR profile a block with    Under LDR only an HDR void-
                partition, gave the error colour      texels of HDR partitions of a record  ``test=workload`` and
                instead of 3C00 3169 30C7 3169 (A, B, decoded under LDR. The reference      ``test=unusual`` read such blocks
                G, R).                                model decodes the same way.           under LDR too.
+DR-36 high     With ``rst_n`` falling between edges  The four outputs are their flops      The port checks of every run, at
+               L-1 and L, the synchronized reset is  ANDed with the synchronized reset,    every edge: ``test=core_reset``
+               asserted before edge L+2, where       so they are low in every cycle in     (and with ``+test_mode``),
+               ``req_ready``, ``blk_ready``,         which it is asserted. ``blk_ready``   ``test=reset_profile`` and
+               ``blk_miss_valid`` and ``tex_valid``  rises at the first edge after the     ``test=apb`` fail on release
+               were still high from their flops, so  reset ends.                           2.0's RTL. Fault
+               a request, block, miss request or                                           ``request_port_open_in_reset``
+               texel pair completed in reset.                                              fails ``test=reset_profile``.
+DR-37 medium   A core reset during a waiting counter The core sets the snapshot flag in    ``test=apb``: 26 REQUESTS reads
+               read cleared the snapshot flag. The   reset, as it does for the profile and each cut by a core reset of 1 to
+               request, still raised, was taken      invalidate requests, and raises the   12 clocks 26 to 51 ns into the
+               again after the reset, and the        acknowledge only while the request is access. Release 2.0's RTL
+               snapshot loaded the cleared counters  up. The snapshot changes only at a    returns OKAY with 0 on 12 of
+               while the APB side still held the     new request, which the APB side       them. Fault
+               acknowledge from before the reset:    raises only once it has seen the      ``snapshot_taken_again_after_reset``
+               OKAY with 0, and in silicon possibly  acknowledge low.                      fails ``test=apb``.
+               a mix of old and new bits.
 ===== ======== ===================================== ===================================== =================================
 
 Results of the model runs are given in Murphi models of the cache rules.
