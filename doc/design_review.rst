@@ -344,7 +344,8 @@ finding's hazard into the RTL or, for DR-15, into the testbench's L1. The
 sign-off's faults check applies each patch to a copy of the project and
 passes only when the covering run goes from pass to fail. A sixth patch,
 ``request_port_open_in_reset.patch``, keeps ``req_ready`` high through a
-core reset, and ``test=reset_profile`` must fail on it too. The check is
+core reset, and ``test=reset_profile`` must fail on it too. DR-37's patch
+sets the snapshot flag low again in reset, and ``test=apb`` must fail on it. The check is
 part of the function checks (``make bench``), so it runs in CI. The first
 error that each fault gives is listed in Top-level testbench, section
 Faults that the review runs must catch.
