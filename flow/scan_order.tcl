@@ -48,7 +48,7 @@ proc scan_order::data_source {iterm} {
         set inst [$source getInst]
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master]} { return [list flop $inst] }
-        if {![regexp {^(BUF|INV|HB)} $master]} { return {logic {}} }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return {logic {}} }
         set iterm [$inst findITerm A]
     }
     return {logic {}}
@@ -100,7 +100,7 @@ proc scan_order::shift_source {iterm in_buffers} {
         if {[dict exists $in_buffers $name]} { return [list port [dict get $in_buffers $name] $cells] }
         set master [[$cell getMaster] getName]
         if {[string match SDF* $master] && [[$source getMTerm] getName] eq "QN"} { return [list flop $cell $cells] }
-        if {![regexp {^(BUF|INV|HB)} $master]} { return [list logic $cell $cells] }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return [list logic $cell $cells] }
         lappend cells $cell
         set iterm [$cell findITerm A]
     }
