@@ -195,6 +195,77 @@ The insertion figures are the sign-off's mean arrivals at the port
 registers; the port skew is the largest distance of a port register's clock
 arrival from that mean.
 
+Release 2.1
+-----------
+
+Release 2.1 mends four faults in the RTL and makes the hand-off SDCs stand
+alone, and builds both revisions through the whole flow again (the
+Keflavik-TXD design review, DR-20 and DR-35 to DR-37). The clock, ports,
+outlines, pins, supply pins, port budgets and limits are those of release
+2.0. The figures below come from the release runs of run 36.
+
+What changes for the parent:
+
+* The stream handshakes at a core reset. ``req_ready``, ``blk_ready``,
+  ``blk_miss_valid`` and ``tex_valid`` now leave a flip-flop through a gate
+  that the synchronized core reset closes, so they are low in every cycle
+  in which the core is in reset (the Keflavik-TXD interface, section Clocks
+  and resets). The four paths to those pins start at the core reset
+  synchronizer as well as at their own flip-flops; both are timed against
+  the port budgets of release 2.0.
+* Texel values. UNORM8 texels of LDR endpoints follow the standard's
+  expansion by bit replication, and differ by up to one code from release
+  2.0's; under the LDR profile, only the texels of a block's HDR partitions
+  take the error colour (section Texel values of the interface).
+* Counter reads. A counter read that a core reset cuts completes with
+  ``apb_pslverr`` and zero data or with the count from before the reset,
+  never with a snapshot taken after it (section APB register file).
+* The hand-off SDCs. ``keflavik_txd_func.sdc`` and
+  ``keflavik_txd_shift.sdc`` load alone in a standard timer. Each names its
+  reference pins in full and gives their arrivals in its header (section
+  Constraints below).
+* The abstracts. Each 2.1 LEF is byte for byte the 2.0 LEF of its
+  revision, and the read-back holds every signal pin to its released
+  position. Nothing in the parent's floorplan moves.
+* The timing views. All three corners of both revisions are new
+  (``views/``); load them in place of the 2.0 views.
+* The insertion and skew. The core reset synchronizer's second flip-flop
+  now launches to ports, so it counts among the port registers. It is
+  clocked early, and the port-register skew of ``clk`` in functional mode
+  at SS grows to 35.1 ps in the base revision, within 40 ps (5% of 800
+  ps); in the narrow revision the same register lies nearer the mean and
+  the skew is 25.4 ps.
+* The scan chains. 15 ``clk`` chains of 806 flops each and chain 15 on
+  ``pclk`` with 58, 12,148 flops in all (2.0: 12,139). With an even length
+  no chain inverts from ``scan_in`` to ``scan_out``.
+  ``scan_chains_cts.txt`` in each layout folder gives the order; the ATPG
+  flow must read the 2.1 chains.
+* Power. 32.28 mW (base) and 31.39 mW (narrow) of standard-cell power and
+  89.75 and 88.90 mW in all over the workload's busy window at TT, against
+  30.90 and 30.97 mW and 88.40 and 88.48 mW in release 2.0. Static drop
+  1.74% and 1.93%, within the block's 2.5%.
+
+====================== ============= ============= ============= =============
+Figure                 Base 2.0      Base 2.1      Narrow 2.0    Narrow 2.1
+                       (run 34)      (run 36)      (run 34)      (run 36)
+====================== ============= ============= ============= =============
+``clk`` insertion, SS  369.1 ps      378.7 ps      355.5 ps      362.5 ps
+``clk`` insertion, TT  271.2 ps      277.6 ps      260.6 ps      263.7 ps
+``clk`` insertion, FF  215.7 ps      220.7 ps      206.6 ps      208.2 ps
+``pclk`` insertion, SS 242.6 ps      266.2 ps      235.8 ps      259.5 ps
+``pclk`` insertion, FF 146.6 ps      158.8 ps      141.6 ps      155.6 ps
+``clk`` port skew,     24.7 /        35.1 /        24.5 /        25.4 /
+functional, SS / TT /  21.2 /        27.6 /        19.5 /        23.3 /
+FF                     18.7 ps       24.2 ps       16.8 ps       21.9 ps
+``clk`` port skew,     48.0 ps       41.7 ps       48.7 ps       51.3 ps
+shift, SS
+====================== ============= ============= ============= =============
+
+The insertion figures are the sign-off's mean arrivals at the port
+registers; the port skew is the largest distance of a port register's clock
+arrival from that mean. The parent balances its tree to the 2.1 insertion
+of the revision it instantiates.
+
 Outline and origin
 ------------------
 
