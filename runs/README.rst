@@ -29,6 +29,8 @@ Run Stage                   WNS (ps)  TNS (ps) Hold (ps) Overflow DRC   Cell are
 29  1.2 narrow, fill        +31.5     0.0      +9.2      0        0     10,020.5
 34  2.0 base, fill          +19.2     0.0      +8.4      0        0     9,934.9
 34  2.0 narrow, fill        +22.6     0.0      +8.3      1        0     10,026.8
+36  2.1 base, fill          +22.3     0.0      +8.0      0        0     10,140.3
+36  2.1 narrow, fill        +21.9     0.0      +8.5      0        0     10,015.1
 === ======================= ========= ======== ========= ======== ===== ==========
 
 === ======================= ====================================================
@@ -100,6 +102,13 @@ Run Check                   Result
                             windows at least 188/480 and 176/450
 35  release 1.2 without     the base revision SIGNOFF PASS in a clone of
     the lock                04e1855, ``lock`` not applicable
+36  release 2.1             four RTL faults mended and hand-off SDCs that
+                            stand alone; whole and release runs of both
+                            revisions SIGNOFF PASS from one clean clone of
+                            b2feb56; own checks, pin read-back and parent
+                            trial pass; timing views' read-back misses its
+                            1.0 ps by up to 0.2 ps; DRC windows at least
+                            186/480 and 175/450
 === ======================= ====================================================
 
 Run 1's slack is synthesis's own layout estimate, and its cell area is the
@@ -108,7 +117,7 @@ RTL (25 files), so their figures belong together. Run 8 comes from a later copy
 of the RTL, synthesized and placed again at each ``LANES`` value. Runs 10 to 12
 share one later copy, and run 13 a later one again, with ``FAx1`` barred. The
 slack of runs 11 and 13 is on the flow's own extraction after routing, and
-that of runs 27, 29 and 34 is the sign-off's, the worst of both modes and all
+that of runs 27, 29, 34 and 36 is the sign-off's, the worst of both modes and all
 corners.
 
 Records:
@@ -195,6 +204,12 @@ Records:
   every 2.0 hand-off file.
 * ``35_release12_without_lock.rst``: release 1.2 signed off again in a clone
   of its commit with no locked limits beside it.
+* ``36_release21.rst``: release 2.1, the four RTL mends and the stand-alone
+  hand-off SDCs: the function checks, both revisions built from the RTL and
+  signed off in the own checkout and then from one clean clone beside the
+  locked limits, whole and release runs, own checks, power and clock tables
+  against release 2.0, read-back, the parent trial, further DRC windows and
+  the checksums of every 2.1 hand-off file.
 
 ``keflavik_txd_place.png`` is the placed layout of run 9 (macro columns by
 role), drawn by
@@ -207,6 +222,9 @@ the routed layouts of release 1.2 (run 29), drawn by ``make route-image``
 from the final DEFs of the release clone.
 ``keflavik_txd_20_route.png`` and ``keflavik_txd_20_narrow_route.png`` are
 the routed layouts of release 2.0 (run 34), drawn the same way from the
+final DEFs of its release clone.
+``keflavik_txd_21_route.png`` and ``keflavik_txd_21_narrow_route.png`` are
+the routed layouts of release 2.1 (run 36), drawn the same way from the
 final DEFs of its release clone.
 
 ``keflavik_txd_eco_added.png`` and ``keflavik_txd_eco_narrow_added.png`` are
