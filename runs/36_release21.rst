@@ -301,7 +301,10 @@ were byte for byte the same.
 CI
 --
 
-@CI@
+``.ci/run`` in a fresh clone of ccd6a14 (which differs from b2feb56 in run
+records and documents only) with an empty ``HOME``: ``10 passed, 0
+failed``, exit 0 after about 450 s (7.5 minutes). The clone had no locked
+limits beside it, so its ``lock`` check reported nothing to compare.
 
 What this run did not do
 ------------------------
