@@ -361,7 +361,9 @@ stream to the L1 (``blk_miss_valid``, ``blk_miss_ready``,
   of the miss requests. The block stream carries nothing else.
 * Expect at most four miss requests outstanding (sent and not yet answered).
   The block never sends a fifth, and its block FIFO always has room for the
-  four, so ``blk_ready`` is low only while the block is in reset.
+  four, so ``blk_ready`` is low only from a core reset until the first edge
+  after the reset ends, as section Miss stream and block stream (north) of
+  the Keflavik-TXD interface gives.
 * Expect miss requests in request order, then pass order, then slot order. A
   block that is already cached and valid is never asked for. A quad whose
   slots share a cache bank is served in up to four passes, so one request can

@@ -29,9 +29,10 @@ scan_out    out   [15:0] scan chain outputs
 =========== ===== ===================================================
 
 Both resets are synchronized inside the block by two flip-flops. The
-synchronized reset is asserted after the second rising edge of its clock that
-samples the pin low and released after the second that samples it high, so
-a pulse that one edge samples low is a whole reset. In this note "the core is
+synchronized reset is asserted after the second rising edge of its clock
+counted from the first that samples the pin low, and released after the
+second counted from the first that samples it high, so a pulse that one edge
+samples low is a whole reset. In this note "the core is
 in reset" means the synchronized ``rst_n`` is asserted, and likewise for the
 APB side. With ``test_mode`` at 1 the synchronizers are bypassed and the pins
 act directly.

@@ -106,9 +106,9 @@ Resets and modes
 
 * Each reset pin (``rst_n`` on ``clk``, ``presetn`` on ``pclk``) is
   synchronized by two plain flops. The synchronized reset is asserted after
-  the second edge that samples the pin low and released after the second
-  that samples it high. With ``test_mode`` at 1 the synchronizers are
-  bypassed.
+  the second edge counted from the first that samples the pin low, and
+  released after the second counted from the first that samples it high.
+  With ``test_mode`` at 1 the synchronizers are bypassed.
 * No scan flop has an asynchronous reset. All registers reset synchronously
   from the synchronizer's output, which is why the root gates open in reset.
 * In a core reset ``req_ready``, ``blk_ready``, ``blk_miss_valid`` and
